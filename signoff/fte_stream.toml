@@ -1,0 +1,35 @@
+# Stream partition sign-off configuration
+include = "signoff/fte_stream.limits.toml"
+design = "designs/fte_stream.json"
+
+[files]
+synth = "build/flow/results/asap7/fte_stream/base/1_synth.v"
+odb = "build/flow/results/asap7/fte_stream/base/6_final.odb"
+gds = "build/flow/results/asap7/fte_stream/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fte_stream_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fte_stream_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# the partition is tested where it stands, inside the top's bench
+[[macro]]
+name = "fte_pll"
+model = ["tb/fte_pll_model.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"

@@ -1,0 +1,43 @@
+# Top sign-off configuration
+include = "signoff/fte_top.limits.toml"
+design = "designs/fte_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/fte_top/base/1_synth.v"
+odb = "build/flow/results/asap7/fte_top/base/6_final.odb"
+gds = "build/flow/results/asap7/fte_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fte_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fte_top_shift.sdc"]
+
+[[macro]]
+name = "fte_stream"
+lef = "build/flow/results/asap7/fte_stream/base/fte_stream.lef"
+gds = "build/flow/results/asap7/fte_stream/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/fte_stream/base/fte_stream_ss.lib", typical = "build/flow/results/asap7/fte_stream/base/fte_stream_tt.lib", fast = "build/flow/results/asap7/fte_stream/base/fte_stream_ff.lib" }
+
+[[macro]]
+name = "fte_pll"
+lef = "views/pll/fte_pll.lef"
+lib = { slow = "views/pll/fte_pll_ss.lib", typical = "views/pll/fte_pll_tt.lib", fast = "views/pll/fte_pll_ff.lib" }
+model = ["tb/fte_pll_model.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lock-up latches are inserted after synthesis"
