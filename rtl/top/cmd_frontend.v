@@ -26,8 +26,9 @@ module cmd_frontend (
 
   localparam OPCODE_PLL_CTRL = 4'h1;
   localparam OPCODE_STATUS = 4'h2;
+  // restart pulses of 16 cycles start every 4,096 cycles
   localparam [11:0] RESTART_PULSE_LAST = 12'd15;
-  localparam [11:0] RESTART_WAIT_LAST = 12'd4095;
+  localparam [11:0] RESTART_WAIT_LAST = 12'd4079;
 
   reg        stage_valid;
   reg [63:0] stage_data;
