@@ -28,6 +28,23 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fte_pll"
 model = ["tb/fte_pll_model.v"]
 
+# tester budget in shift mode, 20% of the scan period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# partition budget, one set for all eight placements (specification, Partition port budget)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [-0.02, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

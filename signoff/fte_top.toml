@@ -36,6 +36,77 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# PLL reference jitter allowance, as for the fabric clock
+[[timing.clock]]
+name = "ref_clk"
+modes = ["func"]
+uncertainty_ns = [0.008, 0.060]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+load_ff = 10
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cmd_valid"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cmd_data*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rpt_ready"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cmd_ready"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+load_ff = 10
+
+[[timing.port]]
+name = "rpt_valid"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+load_ff = 10
+
+[[timing.port]]
+name = "rpt_data*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
