@@ -37,3 +37,8 @@ mutants:
 CI_STEPS ?= model-check cases-check bench bench-stream
 ci:
 	tests/run_ci.sh $(CI_STEPS)
+
+# Four-state reset check (Icarus)
+.PHONY: fourstate
+fourstate:
+	tests/fourstate/run.sh

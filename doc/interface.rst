@@ -291,7 +291,10 @@ Status word (kind 0xF):
 
 The lost-packet and lost-sample counts are cleared by a fabric reset. The
 rejected-window count is a core register, cleared by a core reset and carried to the
-fabric through a synchronizer as a Gray count.
+fabric through a synchronizer as a Gray count. It reads 0 while the fabric sees the
+core in reset.
+
+.. _Flags:
 
 Flags
    The same eleven flag bits end the timing and the frequency word.
@@ -317,7 +320,9 @@ N bursts of 256 samples, with the configured gap between them, into the next N s
 in turn (slot 0 follows slot 3). It starts with the first sample that the core takes
 from the sample FIFO after the ``CAPTURE`` packet has been executed. Each slot has a
 tag with its beam and a valid bit. The valid bit is cleared when a capture starts
-writing the slot and set when the burst is complete.
+writing the slot and set when the burst is complete. After a core reset the next burst
+goes to slot 0. A window abandoned by a fabric reset moves the slot pointer past the
+bursts that it started, and no further.
 
 When the last sample of a window has been captured, a search of its slots is queued.
 A ``SEARCH`` packet queues a search of the slots in its mask whose tags are valid. The

@@ -204,6 +204,10 @@ module cmd_frontend (
     end
   endgenerate
 
+  // The core's count is unknown until its clock has run, so the reply
+  // shows 0 while the core is in reset.
+  wire [7:0] rejected_reported = rejected_windows & {8{!core_in_reset}};
+
   // buffer one status reply
   always @(posedge clk) begin
     if (fabric_reset) begin
@@ -217,7 +221,7 @@ module cmd_frontend (
 
   always @(posedge clk) begin
     if (status_command) begin
-      status_data <= {4'hF, lock_fabric, core_in_reset, pll_reset, pll_enable, pll_div_word, lost_packets, lost_samples, rejected_windows};
+      status_data <= {4'hF, lock_fabric, core_in_reset, pll_reset, pll_enable, pll_div_word, lost_packets, lost_samples, rejected_reported};
     end
   end
 
