@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through it.
+Every fault that could be shown with a failing case is listed below with its severity,
+the change made to the plan and the test or run that covers it. Rows R1 to R13 come
+from the review of the plan, and rows 14 to 19 from a later review of the changed
+plan. Each
+change was made in the plan before the RTL was written, and the interface chapter states
+the result.
+
+Bench runs are named by their plusarg (``+test=NAME`` of ``tb/fte_top_tb.sv``). The
+four-state run is ``tests/fourstate/run.sh``. Scripts marked "not built yet" are
+planned and do not exist in this repository yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A line fed one sample a cycle needs 256 shifts for the 128 offsets of a slot, so
+       the correlator gave half an offset a cycle, and the planned cycle figure still
+       passed.
+     - high
+     - A shadow line fills with the next slot's first 128 samples and loads the main
+       line at the slot boundary. The sample memory is read twice in four cycles. The
+       figure is now the extra cycles per extra offset of a four-slot search over a
+       one-slot search, at most 1.05.
+     - ``workload`` (``FIGURE offset_cycles``)
+   * - R2
+     - Every PLL pin lies inside the keep-out ring, ``ref_clk`` enters from the west, a
+       52 um band left no room beside the ring, and partition pins faced it.
+     - high
+     - The ring is free of cells only, no signal is routed over the PLL body, and only
+       PLL nets cross the ring. The band is about 60 um tall, and partition pins start
+       65 um from the west end of the pin edge.
+     - the keep-out script after global routing and routing (not built yet), and the
+       floorplan check (``make check-floorplan``) of the ring, the PLL body blockage
+       and the pin positions
+   * - R3
+     - At ``NUM_HYP`` = 6 one bank of four was missing and a write met a read in one
+       single-port bank every cycle. Above 8 the hypotheses repeat.
+     - high
+     - Bank j holds hypotheses 2j and 2j+1 of four consecutive offsets, so each bank
+       sees one read and one write in four cycles for any even ``NUM_HYP``. Segment sums
+       take 256/(16 x ``NUM_HYP``) beats rounded up. ``NUM_HYP`` is 6 or 8.
+     - synthesis at 6 and 8, the accumulator's assertion that no bank gets two
+       accesses in one cycle, and ``workload`` (full search at one offset a cycle
+       against the model)
+   * - R4
+     - A ``cmd_ready`` decoded from ``cmd_data`` has -0.16 ns of slack, and a core packet
+       sent before the PLL packets hangs the stream at power-on.
+     - high
+     - ``cmd_ready`` comes from a register. A core packet waits while the core is in
+       reset, the PLL packets must come first, and a fabric reset clears the stall.
+     - sign-off setup on the command ports, ``power_on_order``
+   * - R5
+     - The core clock stops while the PLL is in reset, so the report FIFO's core pointer
+       kept its power-up value and ``rpt_valid`` rose on garbage. A fabric reset stopped
+       the PLL, and a 1 ns lock dropout replayed old commands.
+     - high
+     - A core-in-reset flag holds the fabric side of each FIFO closed or empty, the core
+       stays in reset 16 cycles after lock, and the PLL control registers are reset only
+       at power-on.
+     - the power-on of every bench run (``rpt_valid`` 0 for 200 fabric cycles with the
+       PLL in reset), the four-state run (``make fourstate``), ``fabric_reset``,
+       ``lock_glitch``
+   * - R6
+     - The fabric saw a core reset two to three edges late, so accepted packets were
+       lost and a report word on offer was withdrawn.
+     - high
+     - The flag stops core packets at once, packets in the FIFO are counted as lost, and
+       every outgoing word sits in a fabric register that only a fabric reset clears.
+     - ``core_reset``, ``backpressure``
+   * - R7
+     - Three full-scale bursts on one beam exceed 16 bits, and the wrapped sum moves the
+       peak.
+     - high
+     - The accumulator add saturates at 0xFFFF and sets the saturated flag. The
+       reduction carries 19 bits.
+     - ``saturation``
+   * - R8
+     - Scan shift toggles the 26 PLL control flops at 200 MHz.
+     - medium
+     - ``pll_clamp`` holds ``pll_reset`` at 1 and the other PLL inputs at 0 in test mode.
+     - the scan shift simulation (not built yet)
+   * - R9
+     - A commanded search in mid-capture read a half-written slot, a long window
+       overwrote its own bursts, and a burst during a recompute overwrote its slot.
+     - medium
+     - Busy bits per slot, a capture into a busy slot is dropped and flagged, a
+       commanded search waits for a capture into its slots, and a window holds at most
+       four bursts.
+     - ``capture_busy``
+   * - R10
+     - The SRAM read data lasts one cycle (X after it in the kit model), and the kit
+       model ORs writes, so a second burst in a slot reads back wrong.
+     - medium
+     - Every SRAM user registers read data in the cycle after the read, and the project
+       simulates with its own write-replace models.
+     - ``sram_traffic``, and the four-state run (``make fourstate``) with two captures
+       into one slot and two searches on one beam
+   * - R11
+     - The shared ``VSS`` at the west end carries the return current of two partitions
+       and the band, so the PLL could see 4% across its pins.
+     - medium
+     - The 2% PLL limit counts the ``VDD_PLL`` drop and the ``VSS`` rise together, with
+       dedicated ``VSS`` bumps beside the ``VDD_PLL`` bumps.
+     - the PLL supply script (not built yet)
+   * - R12
+     - Band registers on the column tap are clocked 80 to 100 ps (FF) ahead of the
+       partition registers they feed, so about 790 inputs miss hold and need about 3,000
+       hold cells.
+     - medium
+     - The band registers of a column hang on a branch delayed by the partition's clock
+       latency from its abstract.
+     - flat hold at FF after the top's clock tree (the flat timing run, not built yet),
+       with the hold-cell count in the run table
+   * - R13
+     - "Back-to-back pairs" contradicted "channels between the pins", and 84 um SRAMs did
+       not fit the southern half of a 155 um partition.
+     - low
+     - Face-to-face pairs 14 um or more above the south edge, and a partition of about
+       125 x 162 um.
+     - the floorplan check (``make check-floorplan``) of macro orientation, spacing
+       and channels
+   * - 14
+     - A fabric reset alone reset the fabric FIFO pointers against running core
+       pointers, so commands, samples and reports were replayed.
+     - high
+     - Fabric-side pointers are cleared only while the core is in reset. The core
+       abandons a window in capture and sets the dropped flag.
+     - ``fabric_reset``
+   * - 15
+     - A ``REPLICA``, ``SCALE`` or ``THRESHOLD`` packet could change the configuration in
+       the middle of a running search.
+     - medium
+     - These packets wait while a search runs or is queued.
+     - ``replica_hold``
+   * - 16
+     - A window search waiting in the queue did not protect its slots, so the next
+       capture could overwrite them.
+     - medium
+     - A window's slots are busy from its last sample until no running or queued window
+       search needs them.
+     - ``capture_busy``
+   * - 17
+     - After loss of lock, a core packet waiting in the input stage blocked the
+       ``PLL_CTRL`` packets that could restart the PLL.
+     - high
+     - The fabric pulses ``pll_reset`` on its own, with the divider held, until lock
+       returns.
+     - ``lock_loss``
+   * - 18
+     - The core-in-reset flag rose asynchronously into running fabric logic.
+     - medium
+     - Both edges of the flag are synchronized, and the core holds its FIFO pointers for
+       8 core cycles before clearing them.
+     - ``lock_glitch``, ``core_reset``
+   * - 19
+     - The slot used for the frequency estimate was undefined when several slots of the
+       search share the peak's beam.
+     - medium
+     - Every slot of the peak's beam is recomputed, and the products are summed over
+       slots, streams and segment pairs. Each extra slot adds one recompute to the
+       frequency word's latency, while the throughput figure is timed to the timing
+       word.
+     - ``multi_slot``
