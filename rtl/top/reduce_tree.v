@@ -15,7 +15,19 @@ module reduce_tree #(
 
   localparam RESULT_BITS = 16 * NUM_HYP;
 
-  wire [7:0] pass = res_valid & mask;
+  // Register the mask under each column, so that the wire from the band
+  // centre has a cycle of its own.
+  reg [7:0] column_mask;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      column_mask <= 8'hFF;
+    end else begin
+      column_mask <= mask;
+    end
+  end
+
+  wire [7:0] pass = res_valid & column_mask;
 
   // mask partition results
   reg [128*NUM_HYP-1:0] lane_data;
@@ -37,8 +49,8 @@ module reduce_tree #(
 
   // add north and south
   reg [17*4*NUM_HYP-1:0] column_sum;
-  reg column_valid;
-  reg column_saturated;
+  reg [3:0] column_valid;
+  reg [3:0] column_saturated;
   integer column;
 
   integer column_h;
@@ -54,18 +66,18 @@ module reduce_tree #(
 
   always @(posedge clk) begin
     if (reset) begin
-      column_valid <= 1'b0;
-      column_saturated <= 1'b0;
+      column_valid <= 4'd0;
+      column_saturated <= 4'd0;
     end else begin
-      column_valid <= |pass;
-      column_saturated <= |lane_saturated;
+      column_valid <= pass[3:0] | pass[7:4];
+      column_saturated <= lane_saturated[3:0] | lane_saturated[7:4];
     end
   end
 
   // add column pairs
   reg [18*2*NUM_HYP-1:0] pair_sum;
-  reg pair_valid;
-  reg pair_saturated;
+  reg [1:0] pair_valid;
+  reg [1:0] pair_saturated;
   integer pair;
 
   integer pair_h;
@@ -81,11 +93,11 @@ module reduce_tree #(
 
   always @(posedge clk) begin
     if (reset) begin
-      pair_valid <= 1'b0;
-      pair_saturated <= 1'b0;
+      pair_valid <= 2'd0;
+      pair_saturated <= 2'd0;
     end else begin
-      pair_valid <= column_valid;
-      pair_saturated <= column_saturated;
+      pair_valid <= {|column_valid[3:2], |column_valid[1:0]};
+      pair_saturated <= {|column_saturated[3:2], |column_saturated[1:0]};
     end
   end
 
@@ -103,8 +115,8 @@ module reduce_tree #(
       sum_valid <= 1'b0;
       sum_saturated <= 1'b0;
     end else begin
-      sum_valid <= pair_valid;
-      sum_saturated <= pair_saturated;
+      sum_valid <= |pair_valid;
+      sum_saturated <= |pair_saturated;
     end
   end
 

@@ -414,8 +414,9 @@ module search_seq #(
 
   // Delay the partition mask of the reduce tree. The beat of a send reaches
   // the reduce tree five cycles after the request register (band pipe, three
-  // partition cycles, band input register).
-  localparam MASK_DELAY = 5;
+  // partition cycles, band input register), and the reduce tree registers the
+  // mask once more under each column, so this delay is one cycle shorter.
+  localparam MASK_DELAY = 4;
 
   reg [3:0] send_delay [0:MASK_DELAY-1];
   integer d;
