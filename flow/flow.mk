@@ -1,0 +1,167 @@
+# Implementation flow
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK = build/flow
+FLOW_THREADS = 8
+FLOW_VARIANT ?= base
+FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# The platform sets DONT_USE_CELLS after the design settings, so it is given on the command
+# line. DFFHQx4 has no scan twin, and the instantiated ICG and the scan flops must stay legal.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+# Functional constraints of each level, and extra ORFS settings for one run, for example
+# FLOW_STREAM_ARGS='PLACE_DENSITY=0.6'
+FLOW_STREAM_SDC ?= constraints/fte_stream_func.sdc
+FLOW_TOP_SDC ?= constraints/fte_top_func.sdc
+FLOW_STREAM_ARGS ?=
+FLOW_TOP_ARGS ?=
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_ORFS_STREAM = $(FLOW_ORFS) DESIGN_CONFIG=flow/fte_stream/config.mk SDC_FILE=$(FLOW_STREAM_SDC) $(FLOW_STREAM_ARGS)
+FLOW_ORFS_TOP = $(FLOW_ORFS) DESIGN_CONFIG=flow/fte_top/config.mk SDC_FILE=$(FLOW_TOP_SDC) \
+	FLOW_STREAM_VIEWS=$(FLOW_STREAM_RESULTS) $(FLOW_TOP_ARGS)
+
+FLOW_STREAM_RESULTS = $(FLOW_WORK)/results/asap7/fte_stream/$(FLOW_VARIANT)
+FLOW_STREAM_LOGS = $(FLOW_WORK)/logs/asap7/fte_stream/$(FLOW_VARIANT)
+FLOW_STREAM_REPORTS = $(FLOW_WORK)/reports/asap7/fte_stream/$(FLOW_VARIANT)
+FLOW_TOP_RESULTS = $(FLOW_WORK)/results/asap7/fte_top/$(FLOW_VARIANT)
+FLOW_TOP_LOGS = $(FLOW_WORK)/logs/asap7/fte_top/$(FLOW_VARIANT)
+FLOW_TOP_REPORTS = $(FLOW_WORK)/reports/asap7/fte_top/$(FLOW_VARIANT)
+
+# Remove a stage's database when one of its scripts is newer, so ORFS restarts from that stage
+define flow_restart
+	@for script in $(2); do \
+	  if [ -e $(1) ] && [ $$script -nt $(1) ]; then \
+	    echo "$$script changed: restarting from $(notdir $(1))"; rm -f $(1); break; \
+	  fi; \
+	done
+endef
+
+FLOW_STREAM_FLOORPLAN_SCRIPTS = flow/fte_stream/floorplan.tcl flow/fte_stream/pins.tcl flow/lib/scan_swap.tcl
+FLOW_STREAM_MACRO_SCRIPTS = flow/fte_stream/macros.tcl flow/fte_stream/blockages.tcl
+FLOW_TOP_FLOORPLAN_SCRIPTS = flow/fte_top/floorplan.tcl flow/fte_top/pins.tcl flow/lib/scan_swap.tcl
+FLOW_TOP_MACRO_SCRIPTS = flow/fte_top/macros.tcl flow/fte_top/blockages.tcl
+
+.PHONY: flow-stream-synth flow-stream-floorplan flow-stream-gp flow-stream-place flow-stream-timing \
+	flow-stream-abstract flow-stream-early flow-ci flow-ci-checks flow-top-synth flow-top-floorplan flow-top-place \
+	flow-top-timing flow-top-early check-floorplan check-floorplan-selftest
+
+# Partition: synthesis, with the netlist under the name that sign-off reads
+flow-stream-synth:
+	$(FLOW_ORFS_STREAM) synth
+	cp -p $(FLOW_STREAM_RESULTS)/1_2_yosys.v $(FLOW_STREAM_RESULTS)/1_synth.v
+	$(FLOW_ORFS_STREAM) run RUN_SCRIPT=flow/lib/cell_count.tcl RUN_LOG_NAME_STEM=cell_count
+
+# Partition: floorplan, macros, taps and power grid
+flow-stream-floorplan: flow-stream-synth
+	$(call flow_restart,$(FLOW_STREAM_RESULTS)/2_1_floorplan.odb,$(FLOW_STREAM_FLOORPLAN_SCRIPTS))
+	$(call flow_restart,$(FLOW_STREAM_RESULTS)/2_2_floorplan_macro.odb,$(FLOW_STREAM_MACRO_SCRIPTS))
+	$(FLOW_ORFS_STREAM) floorplan
+
+# Partition: global placement with placed pins
+flow-stream-gp: flow-stream-floorplan
+	$(FLOW_ORFS_STREAM) $(FLOW_STREAM_RESULTS)/3_3_place_gp.odb
+
+# Partition: resizing and detailed placement, then the slow-corner timing report
+flow-stream-place: flow-stream-floorplan
+	$(FLOW_ORFS_STREAM) place
+	$(MAKE) --no-print-directory flow-stream-timing
+
+FLOW_STREAM_TIMING_ODB ?= $(FLOW_STREAM_RESULTS)/3_place.odb
+flow-stream-timing:
+	$(FLOW_ORFS_STREAM) run RUN_SCRIPT=flow/lib/report_timing.tcl RUN_LOG_NAME_STEM=timing_place \
+	  FLOW_TIMING_ODB=$(FLOW_STREAM_TIMING_ODB) FLOW_TIMING_SDC=$(FLOW_STREAM_SDC) \
+	  FLOW_TIMING_OUT=$(FLOW_STREAM_REPORTS)/timing_place
+
+# Partition: abstract for the top, one session a corner, from an SDC without driving cells
+FLOW_STREAM_ABSTRACT_ODB ?= $(FLOW_STREAM_RESULTS)/3_place.odb
+flow-stream-abstract:
+	@test -e $(FLOW_STREAM_ABSTRACT_ODB) || { echo "flow-stream-abstract: no $(FLOW_STREAM_ABSTRACT_ODB)"; exit 1; }
+	for corner in SS TT FF; do \
+	  $(FLOW_ORFS_STREAM) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    FLOW_ABSTRACT_CORNER=$$corner FLOW_ABSTRACT_ODB=$(FLOW_STREAM_ABSTRACT_ODB) \
+	    FLOW_ABSTRACT_SDC=$(FLOW_STREAM_SDC) || exit 1; \
+	done
+
+# Partition: the globally placed database that 'signoff run --early' reads
+flow-stream-early: flow-stream-gp
+	mkdir -p $(FLOW_WORK)/early
+	cp $(FLOW_STREAM_RESULTS)/3_3_place_gp.odb $(FLOW_WORK)/early/fte_stream.odb
+	@echo "next: signoff run signoff/fte_stream.toml --early $(FLOW_WORK)/early/fte_stream.odb"
+
+# CI: synthesis and global placement of the partition in a variant of its own, with the
+# placer's timing and routability loops off to save time, then the checks of every mode
+FLOW_CI_ARGS = FLOW_VARIANT=ci FLOW_STREAM_ARGS='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0'
+flow-ci:
+	$(MAKE) --no-print-directory flow-ci-checks $(FLOW_CI_ARGS)
+
+flow-ci-checks: flow-stream-gp
+	@test -n "$(wildcard constraints/fte_stream_*.sdc)" || { echo "flow-ci: no constraints/fte_stream_*.sdc"; exit 1; }
+	for sdc in $(wildcard constraints/fte_stream_*.sdc); do \
+	  $(FLOW_ORFS_STREAM) run RUN_SCRIPT=flow/lib/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_$$(basename $$sdc .sdc) \
+	    FLOW_CHECK_ODB=$(FLOW_STREAM_RESULTS)/3_3_place_gp.odb FLOW_CHECK_SDC=$$sdc || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan FLOW_CHECK_LEVELS=fte_stream \
+	  FLOW_CHECK_ODB=$(FLOW_STREAM_RESULTS)/3_3_place_gp.odb
+
+# Top: synthesis against the partition's abstract
+flow-top-synth:
+	@test -e $(FLOW_STREAM_RESULTS)/fte_stream_ss.lib || { echo "flow-top-synth: run flow-stream-abstract first"; exit 1; }
+	$(FLOW_ORFS_TOP) synth
+	cp -p $(FLOW_TOP_RESULTS)/1_2_yosys.v $(FLOW_TOP_RESULTS)/1_synth.v
+	$(FLOW_ORFS_TOP) run RUN_SCRIPT=flow/lib/cell_count.tcl RUN_LOG_NAME_STEM=cell_count
+
+# Top: floorplan, partitions, PLL keep-out and power grid
+flow-top-floorplan: flow-top-synth
+	$(call flow_restart,$(FLOW_TOP_RESULTS)/2_1_floorplan.odb,$(FLOW_TOP_FLOORPLAN_SCRIPTS))
+	$(call flow_restart,$(FLOW_TOP_RESULTS)/2_2_floorplan_macro.odb,$(FLOW_TOP_MACRO_SCRIPTS))
+	$(FLOW_ORFS_TOP) floorplan
+
+# Top: placement, then the slow-corner timing report
+flow-top-place: flow-top-floorplan
+	$(FLOW_ORFS_TOP) place
+	$(MAKE) --no-print-directory flow-top-timing
+
+FLOW_TOP_TIMING_ODB ?= $(FLOW_TOP_RESULTS)/3_place.odb
+flow-top-timing:
+	$(FLOW_ORFS_TOP) run RUN_SCRIPT=flow/lib/report_timing.tcl RUN_LOG_NAME_STEM=timing_place \
+	  FLOW_TIMING_ODB=$(FLOW_TOP_TIMING_ODB) FLOW_TIMING_SDC=$(FLOW_TOP_SDC) \
+	  FLOW_TIMING_OUT=$(FLOW_TOP_REPORTS)/timing_place
+
+# Top: the placed database for 'signoff run --early'
+flow-top-early: flow-top-place
+	mkdir -p $(FLOW_WORK)/early
+	cp $(FLOW_TOP_RESULTS)/3_place.odb $(FLOW_WORK)/early/fte_top.odb
+	@echo "next: signoff run signoff/fte_top.toml --early $(FLOW_WORK)/early/fte_top.odb"
+
+# Floorplan and scan check of each placed level
+FLOW_CHECK_LEVELS ?= fte_stream fte_top
+check-floorplan:
+	for level in $(FLOW_CHECK_LEVELS); do \
+	  FLOW_CHECK_LEVEL=$$level FLOW_CHECK_ODB=$${FLOW_CHECK_ODB:-$(FLOW_WORK)/results/asap7/$$level/$(FLOW_VARIANT)/3_place.odb} \
+	    $(FLOW_OPENROAD) flow/check_floorplan.tcl || exit 1; \
+	done
+
+# The check passes on the placed partition, and fails on a copy with one bank moved and on a missing file
+FLOW_SELFTEST = $(FLOW_WORK)/selftest
+FLOW_SELFTEST_ODB ?= $(FLOW_STREAM_RESULTS)/3_3_place_gp.odb
+check-floorplan-selftest:
+	mkdir -p $(FLOW_SELFTEST)
+	FLOW_CHECK_LEVEL=fte_stream FLOW_CHECK_ODB=$(FLOW_SELFTEST_ODB) \
+	  $(FLOW_OPENROAD) flow/check_floorplan.tcl > $(FLOW_SELFTEST)/good.log 2>&1; \
+	  status=$$?; cat $(FLOW_SELFTEST)/good.log; \
+	  test $$status -eq 0 || { echo "selftest: the placed partition fails the check"; exit 1; }
+	FLOW_SELFTEST_IN=$(FLOW_SELFTEST_ODB) FLOW_SELFTEST_OUT=$(FLOW_SELFTEST)/moved_bank.odb \
+	  $(FLOW_OPENROAD) flow/lib/move_bank.tcl
+	FLOW_CHECK_LEVEL=fte_stream FLOW_CHECK_ODB=$(FLOW_SELFTEST)/moved_bank.odb \
+	  $(FLOW_OPENROAD) flow/check_floorplan.tcl > $(FLOW_SELFTEST)/moved.log 2>&1; \
+	  status=$$?; cat $(FLOW_SELFTEST)/moved.log; \
+	  test $$status -ne 0 && grep -q "FAIL macro-edge" $(FLOW_SELFTEST)/moved.log || \
+	    { echo "selftest: the moved bank was not caught"; exit 1; }
+	FLOW_CHECK_LEVEL=fte_stream FLOW_CHECK_ODB=$(FLOW_SELFTEST)/missing.odb \
+	  $(FLOW_OPENROAD) flow/check_floorplan.tcl > $(FLOW_SELFTEST)/missing.log 2>&1; \
+	  status=$$?; cat $(FLOW_SELFTEST)/missing.log; \
+	  test $$status -ne 0 || { echo "selftest: a missing database passed"; exit 1; }
+	@echo "check-floorplan-selftest: passed"

@@ -1,0 +1,48 @@
+# Stream partition settings
+
+export DESIGN_NAME = fte_stream
+export DESIGN_NICKNAME = fte_stream
+export PLATFORM = asap7
+
+# Sources and constraints
+FLOW_DESIGN_JSON = designs/fte_stream.json
+export VERILOG_FILES ?= $(shell python3 flow/lib/design_files.py $(FLOW_DESIGN_JSON))
+# SDC_FILE is given by flow/flow.mk
+export SYNTH_HDL_FRONTEND = slang
+
+# Synthesis at the slow corner
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+export ASAP7_USE_VT ?= LVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS ?= -noabc
+
+# SRAM macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = flow/fte_stream/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/lib/scan_swap.tcl
+export IO_CONSTRAINTS = flow/fte_stream/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/fte_stream/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/fte_stream/blockages.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = flow/fte_stream/pdn.tcl
+
+# Pins and routing layers
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Placement: setup repair after resizing, and the supply pins of added cells joined after each step
+export POST_GLOBAL_PLACE_TCL = flow/lib/connect_supplies.tcl
+export POST_RESIZE_TCL = flow/lib/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL = flow/lib/connect_supplies.tcl
+export PLACE_DENSITY ?= 0.62
+export TNS_END_PERCENT = 100

@@ -1,0 +1,56 @@
+# Top settings
+
+export DESIGN_NAME = fte_top
+export DESIGN_NICKNAME = fte_top
+export PLATFORM = asap7
+
+# Sources and constraints: the partition is a macro from its abstract, the PLL a black box
+FLOW_DESIGN_JSON = designs/fte_top.json
+export VERILOG_FILES ?= $(shell python3 flow/lib/design_files.py $(FLOW_DESIGN_JSON) 'rtl/stream/*.v')
+# SDC_FILE is given by flow/flow.mk
+export SYNTH_HDL_FRONTEND = slang
+
+# Keep the clock muxes and the PLL clamp as identifiable cells beside the PLL
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000
+# The slang reader names each module after its instance
+export SYNTH_KEEP_MODULES = clock_mux$$fte_top.u_core_clk_mux clock_mux$$fte_top.u_fabric_clk_mux \
+                            pll_clamp$$fte_top.u_pll_clamp
+
+# Synthesis at the slow corner
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+export ASAP7_USE_VT ?= LVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS ?= -noabc
+
+# Partition and PLL macros
+FLOW_STREAM_VIEWS ?= build/flow/results/asap7/fte_stream/base
+export ADDITIONAL_LEFS = $(FLOW_STREAM_VIEWS)/fte_stream.lef views/pll/fte_pll.lef
+export ADDITIONAL_LIBS = $(FLOW_STREAM_VIEWS)/fte_stream_ss.lib views/pll/fte_pll_ss.lib
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = flow/fte_top/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/lib/scan_swap.tcl
+export IO_CONSTRAINTS = flow/fte_top/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/fte_top/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/fte_top/blockages.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 4.32
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = flow/fte_top/pdn.tcl
+export POST_PDN_TCL = flow/fte_top/pll_supply.tcl
+
+# Pins and routing layers
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement: setup repair after resizing, and the supply pins of added cells joined after each step
+export POST_GLOBAL_PLACE_TCL = flow/lib/connect_supplies.tcl
+export POST_RESIZE_TCL = flow/lib/repair_setup.tcl
+export PRE_DETAIL_PLACE_TCL = flow/fte_top/fence.tcl
+export POST_DETAIL_PLACE_TCL = flow/lib/connect_supplies.tcl
+export PLACE_DENSITY ?= 0.60
+export TNS_END_PERCENT = 100

@@ -1,0 +1,20 @@
+Run table
+=========
+
+Each row is one run that decided something. Times are at the slow corner (SS, 0.63 V,
+100 C) against the 0.8889 ns core clock unless a column says otherwise. WNS and TNS
+are in picoseconds. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
