@@ -5,6 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
+.PHONY: ci-flow ci-floorplan-selftest ci-early-stream ci-early-top
 .PHONY: all model-check cases cases-check bench bench-stream mutants early ci signoff
 
 all: ci
@@ -33,8 +34,25 @@ mutants:
 
 -include flow/flow.mk
 
+# CI: the partition through global placement in a variant of its own, its
+# abstract from that database, and the top's synthesis against it
+CI_FLOW = build/flow/results/asap7
+ci-flow:
+	$(MAKE) --no-print-directory flow-ci
+
+ci-floorplan-selftest:
+	$(MAKE) --no-print-directory check-floorplan-selftest FLOW_VARIANT=ci
+
+ci-early-stream:
+	$(SIGNOFF) run signoff/fte_stream.toml -D variant=ci --early $(CI_FLOW)/fte_stream/ci/3_3_place_gp.odb -j $(JOBS) --out build/signoff/fte_stream.early
+
+ci-early-top:
+	$(MAKE) --no-print-directory flow-stream-abstract FLOW_VARIANT=ci FLOW_STREAM_ABSTRACT_ODB=$(CI_FLOW)/fte_stream/ci/3_3_place_gp.odb
+	$(MAKE) --no-print-directory flow-top-synth FLOW_VARIANT=ci
+	$(SIGNOFF) run signoff/fte_top.toml -D variant=ci --early $(CI_FLOW)/fte_top/ci/1_synth.v -j $(JOBS) --out build/signoff/fte_top.early
+
 # CI: every step runs, and the summary says which failed
-CI_STEPS ?= model-check cases-check bench bench-stream
+CI_STEPS ?= model-check cases-check bench bench-stream mutants fourstate ci-flow ci-floorplan-selftest ci-early-stream ci-early-top
 ci:
 	tests/run_ci.sh $(CI_STEPS)
 

@@ -2,10 +2,13 @@
 include = "signoff/fte_stream.limits.toml"
 design = "designs/fte_stream.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/fte_stream/base/1_synth.v"
-odb = "build/flow/results/asap7/fte_stream/base/6_final.odb"
-gds = "build/flow/results/asap7/fte_stream/base/6_final.gds"
+synth = "build/flow/results/asap7/fte_stream/$variant/1_synth.v"
+odb = "build/flow/results/asap7/fte_stream/$variant/6_final.odb"
+gds = "build/flow/results/asap7/fte_stream/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,10 +3,13 @@ include = "signoff/fte_top.limits.toml"
 design = "designs/fte_top.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/fte_top/base/1_synth.v"
-odb = "build/flow/results/asap7/fte_top/base/6_final.odb"
-gds = "build/flow/results/asap7/fte_top/base/6_final.gds"
+synth = "build/flow/results/asap7/fte_top/$variant/1_synth.v"
+odb = "build/flow/results/asap7/fte_top/$variant/6_final.odb"
+gds = "build/flow/results/asap7/fte_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,9 +21,9 @@ sdc = ["constraints/fte_top_shift.sdc"]
 
 [[macro]]
 name = "fte_stream"
-lef = "build/flow/results/asap7/fte_stream/base/fte_stream.lef"
-gds = "build/flow/results/asap7/fte_stream/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/fte_stream/base/fte_stream_ss.lib", typical = "build/flow/results/asap7/fte_stream/base/fte_stream_tt.lib", fast = "build/flow/results/asap7/fte_stream/base/fte_stream_ff.lib" }
+lef = "build/flow/results/asap7/fte_stream/$variant/fte_stream.lef"
+gds = "build/flow/results/asap7/fte_stream/$variant/6_final.gds"
+lib = { slow = "build/flow/results/asap7/fte_stream/$variant/fte_stream_ss.lib", typical = "build/flow/results/asap7/fte_stream/$variant/fte_stream_tt.lib", fast = "build/flow/results/asap7/fte_stream/$variant/fte_stream_ff.lib" }
 
 [[macro]]
 name = "fte_pll"
