@@ -33,6 +33,9 @@ mutants:
 	$(SIGNOFF) run signoff/fte_top.toml --only mutants -j $(JOBS) --out build/signoff/fte_top.mutants
 
 -include flow/flow.mk
+-include flow/top.mk
+-include tests/scan/scan.mk
+-include tests/checks/checks.mk
 
 # CI: the partition through global placement in a variant of its own, its
 # abstract from that database, and the top's synthesis against it

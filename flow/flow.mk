@@ -167,3 +167,9 @@ check-floorplan-selftest:
 	  status=$$?; cat $(FLOW_SELFTEST)/missing.log; \
 	  test $$status -ne 0 || { echo "selftest: a missing database passed"; exit 1; }
 	@echo "check-floorplan-selftest: passed"
+
+# Sizing trial: the partition synthesized with six hypotheses in a variant of its own,
+# to compare its cell count with the default of eight (specification, Sizing parameter)
+.PHONY: flow-size-trial
+flow-size-trial:
+	VERILOG_TOP_PARAMS="NUM_HYP 6" $(MAKE) --no-print-directory flow-stream-synth FLOW_VARIANT=hyp6

@@ -57,6 +57,14 @@ modes = ["shift"]
 output_ns = [0.0, 1.0]
 load_ff = 10
 
+# In the functional mode the scan outputs are static and bounded by a
+# set_max_delay alone; the SDC writes a zero budget at the port.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+load_ff = 10
+
 [[timing.port]]
 name = "smp_*"
 modes = ["shift"]

@@ -305,6 +305,19 @@ module fte_top_tb;
   // cycle away from every rising edge that moves them. Each task below starts and
   // ends on a falling edge.
 
+  // Time limits are written in cycles of the nominal 2 ns fabric clock. A run
+  // with a faster fabric clock (the partition's 0.8889 ns period, as passed by
+  // +period_ns) waits the same time, as the core's work takes the same time.
+  function automatic integer limit_cycles(input integer nominal);
+    begin
+      if (fabric_period < 2.0) begin
+        limit_cycles = $rtoi(nominal * 2.0 / fabric_period);
+      end else begin
+        limit_cycles = nominal;
+      end
+    end
+  endfunction
+
   task automatic cycles(input integer count);
     begin
       repeat (count) @(negedge fabric_clk);
@@ -320,8 +333,8 @@ module fte_top_tb;
       while (cmd_ready !== 1'b1) begin
         @(negedge fabric_clk);
         waited = waited + 1;
-        if (waited == 4000) begin
-          error($sformatf("packet %016h not taken in 4000 cycles", packet));
+        if (waited == limit_cycles(4000)) begin
+          error($sformatf("packet %016h not taken in %0d cycles", packet, limit_cycles(4000)));
           finish_run();
         end
       end
@@ -435,8 +448,8 @@ module fte_top_tb;
       while (search_count < count) begin
         @(negedge fabric_clk);
         waited = waited + 1;
-        if (waited == timeout) begin
-          error($sformatf("%s: %0d of %0d report words after %0d cycles", what, search_count, count, timeout));
+        if (waited == limit_cycles(timeout)) begin
+          error($sformatf("%s: %0d of %0d report words after %0d cycles", what, search_count, count, limit_cycles(timeout)));
           finish_run();
         end
       end
@@ -450,8 +463,8 @@ module fte_top_tb;
       while (rpt_valid !== 1'b1) begin
         @(negedge fabric_clk);
         waited = waited + 1;
-        if (waited == timeout) begin
-          error($sformatf("%s: no report word on offer after %0d cycles", what, timeout));
+        if (waited == limit_cycles(timeout)) begin
+          error($sformatf("%s: no report word on offer after %0d cycles", what, limit_cycles(timeout)));
           finish_run();
         end
       end
@@ -465,8 +478,8 @@ module fte_top_tb;
       while (status_count <= mark) begin
         @(negedge fabric_clk);
         waited = waited + 1;
-        if (waited == 400) begin
-          error("no status reply in 400 cycles");
+        if (waited == limit_cycles(400)) begin
+          error($sformatf("no status reply in %0d cycles", limit_cycles(400)));
           finish_run();
         end
       end
