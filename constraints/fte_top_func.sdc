@@ -53,10 +53,12 @@ set_input_delay {*}$fabric -min 0 [get_ports {cmd_valid cmd_data[*] rpt_ready}]
 set_output_delay {*}$fabric -max 1000 [get_ports {cmd_ready rpt_valid rpt_data[*]}]
 set_output_delay {*}$fabric -min 0 [get_ports {cmd_ready rpt_valid rpt_data[*]}]
 
-# The scan pins are static in this mode, so they are bounded like asynchronous
-# pins, by one core period and with no hold check.
+# Nothing drives or reads the scan pins in this mode: scan_in is static and
+# scan_out follows the last flop of its chain. They are bounded by one core
+# period with no hold check, and scan_out keeps a nominal 100 ps outside.
 set_input_delay {*}$core 0 [get_ports scan_in[*]]
-set_output_delay {*}$core 0 [get_ports scan_out[*]]
+set_output_delay {*}$core -max 100 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports scan_in[*]]
 set_false_path -hold -from [get_ports scan_in[*]]
 set_max_delay 888.9 -ignore_clock_latency -to [get_ports scan_out[*]]

@@ -57,12 +57,12 @@ modes = ["shift"]
 output_ns = [0.0, 1.0]
 load_ff = 10
 
-# In the functional mode the scan outputs are static and bounded by a
-# set_max_delay alone; the SDC writes a zero budget at the port.
+# In the functional mode nothing reads the scan outputs; the SDC gives them a
+# nominal budget under a one-period set_max_delay
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 load_ff = 10
 
 [[timing.port]]

@@ -12,6 +12,8 @@ foreach inst [$block getInsts] {
     set westmost $inst
   }
 }
+# Unlock it first, since the macro placer leaves the banks LOCKED
+$westmost setPlacementStatus PLACED
 lassign [$westmost getLocation] x y
 $westmost setLocation [expr {$x + 5 * $micron}] $y
 puts "Moved [$westmost getName] 5 um east"
