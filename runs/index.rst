@@ -18,3 +18,23 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - DRC
      - Area (um2)
      - Record
+   * - 2026-12-22 stream place
+     - fte_stream
+     - detailed placement
+     - +174.3
+     - 0
+     - \-
+     - \-
+     - \-
+     - 15,108
+     - :doc:`2026-12-22-stream-place`
+   * - top mask fix
+     - fte_top
+     - detailed placement
+     - -137.5 to +10.6
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`2026-12-22-top-mask`
