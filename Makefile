@@ -60,6 +60,10 @@ ci:
 	tests/run_ci.sh $(CI_STEPS)
 
 # Four-state reset check (Icarus)
-.PHONY: fourstate
+.PHONY: fourstate fourstate-selftest
 fourstate:
 	tests/fourstate/run.sh
+
+# The four-state check fails on two faulty copies of the RTL
+fourstate-selftest:
+	tests/fourstate/selftest.sh

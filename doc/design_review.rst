@@ -68,7 +68,8 @@ planned and do not exist in this repository yet.
        stays in reset 16 cycles after lock, and the PLL control registers are reset only
        at power-on.
      - the power-on of every bench run (``rpt_valid`` 0 for 200 fabric cycles with the
-       PLL in reset), the four-state run (``make fourstate``), ``fabric_reset``,
+       PLL in reset), the four-state checks ``r5_power_on_pll_held`` and
+       ``r5_one_sided_reset_clock_stopped`` (``make fourstate``), ``fabric_reset``,
        ``lock_glitch``
    * - R6
      - The fabric saw a core reset two to three edges late, so accepted packets were
@@ -103,8 +104,8 @@ planned and do not exist in this repository yet.
      - medium
      - Every SRAM user registers read data in the cycle after the read, and the project
        simulates with its own write-replace models.
-     - ``sram_traffic``, and the four-state run (``make fourstate``) with two captures
-       into one slot and two searches on one beam
+     - ``sram_traffic``, and the four-state check ``r10_sram_two_captures``
+       (``make fourstate``) with two captures into one slot and two searches on one beam
    * - R11
      - The shared ``VSS`` at the west end carries the return current of two partitions
        and the band, so the PLL could see 4% across its pins.

@@ -53,3 +53,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+[[coverage.exclude]]
+module = "magnitude"
+text = ["shifted[16] ? 16'hffff"]
+reason = "every tap of a segment is at most 256 in magnitude, so a hypothesis is at most 8 x 16 x 256 = 32,768 and larger + 3/8 smaller stays below 36,000; no input sets bit 16 of the estimate"

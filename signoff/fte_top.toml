@@ -123,3 +123,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lock-up latches are inserted after synthesis"
+
+[[coverage.exclude]]
+module = "magnitude"
+text = ["shifted[16] ? 16'hffff"]
+reason = "every tap of a segment is at most 256 in magnitude, so a hypothesis is at most 8 x 16 x 256 = 32,768 and larger + 3/8 smaller stays below 36,000; no input sets bit 16 of the estimate"
+
+[[coverage.exclude]]
+module = "search_seq"
+text = ["end else if (!estimate_busy) begin"]
+reason = "the estimator ends a partition's seven pairs about 120 cycles after its send, within the 128-cycle send slot, so it is idle whenever the estimate drain ends"
+
+[[coverage.exclude]]
+module = "search_seq"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and loaded only with its 13 named states"
+
+[[coverage.exclude]]
+module = "freq_estimator"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and loaded only with its 12 named states"
+
+[[coverage.exclude]]
+module = "timing_interp"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and loaded only with its 3 named states"

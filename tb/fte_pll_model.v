@@ -129,6 +129,13 @@ module fte_pll (
             @(posedge clock_on);
             next_edge = $realtime;
         end
+        else if (^div_word === 1'bx || div_word == 24'd0) begin
+            // A divider cleared between two polls, as by the test-mode clamp, would
+            // give an infinite half period. Hold the clock low until the next poll.
+            oscillator = 1'b0;
+            #(POLL_NS);
+            next_edge = $realtime;
+        end
         else begin
             oscillator = !oscillator;
             half_period = ref_period * 32768.0 / div_word;

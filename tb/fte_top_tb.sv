@@ -8,6 +8,14 @@ module fte_top_tb;
   localparam real CORE_PERIOD = 0.8889;
   localparam [23:0] DIVIDER = 24'h075300;
 
+  // A divider this small runs the core clock at 2.1 MHz, so that the 18 cycles
+  // between lock and the core's leaving reset can be timed with status polls.
+  localparam [23:0] SLOW_DIVIDER = 24'h000380;
+
+  // core cycles between the frequency words of a four-slot and a one-slot search
+  // on one beam (specification, Search budget)
+  localparam real EXTRA_SLOT_CYCLES = 3705.0;
+
   localparam [3:0] OP_PLL_CTRL = 4'h1;
   localparam [3:0] OP_STATUS = 4'h2;
   localparam [3:0] OP_REPLICA = 4'h8;
@@ -618,6 +626,12 @@ module fte_top_tb;
     end
   endtask
 
+  function automatic real divider_period(input [23:0] divider);
+    begin
+      divider_period = REF_PERIOD * 65536.0 / divider;
+    end
+  endfunction
+
   // field replacement for the lock glitch reference words
   function automatic [63:0] with_sequence(input [63:0] word, input integer search_number, input integer slots);
     begin
@@ -635,6 +649,7 @@ module fte_top_tb;
     real four_cycles;
     real one_cycles;
     real report_cycles;
+    real core_period;
     begin
       power_on();
       start_pll();
@@ -667,7 +682,50 @@ module fte_top_tb;
       $display("FIGURE report_cycles %0.0f", report_cycles);
       $display("FIGURE one_slot_cycles %0.0f", one_cycles);
       $display("FIGURE offset_cycles %0.3f", (four_cycles - one_cycles) / 384.0);
+
+      // check the core clock against the divider through the frequency words
+      core_period = ((search_time[3] - start_four) - (search_time[5] - start_one)) / EXTRA_SLOT_CYCLES;
+      note($sformatf("core clock period %0.4f ns from the frequency words, %0.4f ns from the divider",
+                     core_period, divider_period(DIVIDER)));
+      if (core_period < 0.99 * divider_period(DIVIDER) || core_period > 1.01 * divider_period(DIVIDER)) begin
+        error($sformatf("core clock period %0.4f ns, expected %0.4f ns within 1%% from divider %0d",
+                        core_period, divider_period(DIVIDER), DIVIDER));
+      end
       final_checks();
+    end
+  endtask
+
+  // Release the PLL with the given divider loaded and time, through status polls,
+  // the core's release from reset after lock against 18 periods of the core clock.
+  task automatic time_core_release(input [23:0] divider);
+    reg [63:0] word;
+    real start;
+    real lock_seen;
+    real release_seen;
+    real period;
+    begin
+      start = $realtime;
+      lock_seen = -1.0;
+      release_seen = -1.0;
+      while (release_seen < 0.0) begin
+        request_status(word);
+        if (word[59] && lock_seen < 0.0) lock_seen = $realtime;
+        if (!word[58]) begin
+          release_seen = $realtime;
+          if (lock_seen < 0.0) error("the core left reset before lock was seen");
+        end
+        if ($realtime > start + 40000.0) begin
+          error($sformatf("core not out of reset 40 us after the PLL release, last %s", describe(word)));
+          finish_run();
+        end
+      end
+      period = divider_period(divider);
+      note($sformatf("divider %0d: core out of reset %0.0f ns after lock, %0.2f periods of %0.1f ns",
+                     divider, release_seen - lock_seen, (release_seen - lock_seen) / period, period));
+      if (release_seen - lock_seen < 16.5 * period || release_seen - lock_seen > 18.5 * period) begin
+        error($sformatf("core out of reset %0.0f ns after lock, expected 18 core cycles of %0.1f ns from divider %0d",
+                        release_seen - lock_seen, period, divider));
+      end
     end
   endtask
 
@@ -714,6 +772,15 @@ module fte_top_tb;
       request_status(word);
       check_status(word, "divider with pll_reset set by the packet", 0, 1, 1, 0, DIVIDER, 0, 0, 0);
 
+      // time the core's release from reset on a slow core clock
+      send_packet(pll_packet(SLOW_DIVIDER, 1'b0, 1'b1, 1'b1));
+      send_packet(pll_packet(24'd0, 1'b1, 1'b0, 1'b0));
+      time_core_release(SLOW_DIVIDER);
+      send_packet(pll_packet(24'd0, 1'b1, 1'b1, 1'b0));
+      send_packet(pll_packet(DIVIDER, 1'b1, 1'b1, 1'b1));
+      request_status(word);
+      check_status(word, "PLL held in reset after the slow clock", 0, 1, 1, 1, DIVIDER, 0, 0, 0);
+
       // the correct order then works
       send_packet(pll_packet(24'd0, 1'b1, 1'b0, 1'b0));
       wait_lock("after the stall");
@@ -734,6 +801,30 @@ module fte_top_tb;
       start_capture();
       send_burst(0);
       wait_words(2, 3000, "window search");
+
+      // test mode clamps the PLL in reset, so lock is lost and the core is reset
+      #(fabric_period / 8.0);
+      test_mode = 1'b1;
+      #(100.0);
+      test_mode = 1'b0;
+      @(negedge fabric_clk);
+      cycles(4);
+      request_status(word);
+      check_status(word, "status after test mode", 0, 1, -1, 1, DIVIDER, 0, 0, 0);
+      wait_lock("after test mode");
+
+      // a power-on pulse between two fabric edges resets the PLL control registers
+      #(fabric_period / 8.0);
+      fabric_rst_n = 1'b0;
+      core_rst_n = 1'b0;
+      #(fabric_period / 4.0);
+      fabric_rst_n = 1'b1;
+      core_rst_n = 1'b1;
+      @(negedge fabric_clk);
+      cycles(4);
+      request_status(word);
+      check_status(word, "status after a short power-on pulse", 0, 1, 1, 0, 0, 0, 0, 0);
+      start_pll();
       final_checks();
     end
   endtask

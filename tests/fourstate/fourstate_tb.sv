@@ -68,6 +68,9 @@ module fourstate_tb;
   wire pin_pll_reset = dut.u_pll.pll_reset;
   wire pin_lock = dut.u_pll.lock;
 
+  // fabric side of the report FIFO, which must stay empty while the core is in reset
+  wire report_fifo_valid = dut.u_report_backend.report_fifo_valid;
+
   // case data
   string case_dir;
   reg [127:0] sample_mem [0:2*256-1];
@@ -106,7 +109,7 @@ module fourstate_tb;
   end
 
   // checks, one result line each
-  localparam integer CHECKS = 7;
+  localparam integer CHECKS = 8;
   localparam integer CHECK_POWER_ON = 0;
   localparam integer CHECK_START = 1;
   localparam integer CHECK_SRAM = 2;
@@ -114,6 +117,7 @@ module fourstate_tb;
   localparam integer CHECK_CORE_RESET = 4;
   localparam integer CHECK_LOCK_LOSS = 5;
   localparam integer CHECK_PLL_PINS = 6;
+  localparam integer CHECK_CLOCK_STOPPED = 7;
 
   string test_name;
   string check_name [0:CHECKS-1];
@@ -123,6 +127,9 @@ module fourstate_tb;
   integer current = CHECK_POWER_ON;
   integer total_errors = 0;
   integer quiet_unknowns = 0;
+
+  // samples counted lost since the last fabric reset
+  integer lost_samples = 0;
 
   task automatic error_in(input integer check, input string message);
     begin
@@ -473,15 +480,99 @@ module fourstate_tb;
       end
 
       // samples arrive while the core clock is stopped
+      lost_samples = 120;
       fork
         send_filler(120);
         repeat (200) begin
           if (rpt_valid !== 1'b0) error($sformatf("rpt_valid is %b while the PLL is held in reset", rpt_valid));
+          if (report_fifo_valid !== 1'b0) error($sformatf("the report FIFO shows valid %b while the PLL is held in reset", report_fifo_valid));
           if (pin_pll_reset !== 1'b1) error($sformatf("pll_reset pin is %b while the PLL is held in reset", pin_pll_reset));
           if (dut.pll_clk !== 1'b0) error("the PLL clock runs while the PLL is held in reset");
           @(negedge fabric_clk);
         end
       join
+    end
+  endtask
+
+  // one-sided resets while the PLL is held in reset and the core clock has never
+  // run, so that the core side of every crossing FIFO is still unknown (Design review, R5)
+
+  task automatic check_held_status(input string what);
+    reg [63:0] word;
+    begin
+      request_status(word);
+      if (unknown64(word) || word[63:56] !== 8'hF6 || word[55:32] !== 24'd0 || word[31:24] !== 8'd0
+          || word[23:8] != lost_samples[15:0] || word[7:0] !== 8'd0) begin
+        error($sformatf("%s: %s%s; expected lock 0, core_in_reset 1, pll_reset 1, pll_enable 0, divider 0, lost_packets 0, lost_samples %0d, rejected 0",
+                        what, describe(word), unknown_fields(word), lost_samples));
+      end
+    end
+  endtask
+
+  task automatic watch_closed(input integer count, input string what);
+    begin
+      repeat (count) begin
+        if (rpt_valid !== 1'b0 && !(rpt_valid === 1'b1 && rpt_data[63:60] === 4'hF)) begin
+          error($sformatf("rpt_valid is %b with %016h on offer %s, where only a status reply may go out", rpt_valid, rpt_data, what));
+        end
+        if (dut.pll_clk !== 1'b0) error($sformatf("the PLL clock runs %s", what));
+        if (report_fifo_valid !== 1'b0) error($sformatf("the report FIFO shows valid %b %s", report_fifo_valid, what));
+        @(negedge fabric_clk);
+      end
+    end
+  endtask
+
+  task automatic one_sided_resets_clock_stopped;
+    integer i;
+    integer waited;
+    begin
+      begin_check(CHECK_CLOCK_STOPPED);
+
+      // fabric reset alone, with a status request held on the port
+      #(FABRIC_PERIOD / 4.0);
+      fabric_rst_n = 1'b0;
+      @(negedge fabric_clk);
+      cmd_data = STATUS_PACKET;
+      cmd_valid = 1'b1;
+      for (i = 0; i < 6; i = i + 1) begin
+        if (cmd_ready !== 1'b0) error($sformatf("cmd_ready is %b during a fabric reset", cmd_ready));
+        if (rpt_valid !== 1'b0) error($sformatf("rpt_valid is %b during a fabric reset", rpt_valid));
+        @(negedge fabric_clk);
+      end
+      #(FABRIC_PERIOD / 4.0);
+      fabric_rst_n = 1'b1;
+      lost_samples = 0;
+      @(negedge fabric_clk);
+      waited = 0;
+      while (cmd_ready !== 1'b1) begin
+        @(negedge fabric_clk);
+        waited = waited + 1;
+        if (waited == 16) begin
+          error("cmd_ready not 1 within 16 cycles of the fabric reset");
+          finish_run();
+        end
+      end
+      status_requests = status_requests + 1;
+      @(negedge fabric_clk);
+      cmd_valid = 1'b0;
+      cmd_data = 64'd0;
+      watch_closed(40, "after a fabric reset with the core clock stopped");
+      if (status_count != status_requests) error("no status reply to the request held through the fabric reset");
+      else if (unknown64(last_status) || last_status[63:56] !== 8'hF6 || last_status[23:8] !== 16'd0) begin
+        error($sformatf("status after the fabric reset: %s%s", describe(last_status), unknown_fields(last_status)));
+      end
+
+      // core reset alone, with samples arriving
+      #(FABRIC_PERIOD / 4.0);
+      core_rst_n = 1'b0;
+      @(negedge fabric_clk);
+      lost_samples = lost_samples + 20;
+      send_filler(20);
+      #(FABRIC_PERIOD / 4.0);
+      core_rst_n = 1'b1;
+      @(negedge fabric_clk);
+      watch_closed(100, "after a core reset with the core clock stopped");
+      check_held_status("status after one-sided resets with the core clock stopped");
     end
   endtask
 
@@ -535,7 +626,7 @@ module fourstate_tb;
       send_packet(search_packet(4'h0));
       wait_words(4, 1000, "searches after the start");
       request_status(word);
-      check_status(word, "status after the start", 0, 120, 1);
+      check_status(word, "status after the start", 0, lost_samples, 1);
     end
   endtask
 
@@ -684,13 +775,14 @@ module fourstate_tb;
   integer i;
 
   initial begin
-    check_name[CHECK_POWER_ON] = "power_on_pll_held";
+    check_name[CHECK_POWER_ON] = "r5_power_on_pll_held";
     check_name[CHECK_START] = "power_on_order";
-    check_name[CHECK_SRAM] = "sram_two_captures";
+    check_name[CHECK_SRAM] = "r10_sram_two_captures";
     check_name[CHECK_FABRIC_RESET] = "fabric_reset";
     check_name[CHECK_CORE_RESET] = "core_reset";
     check_name[CHECK_LOCK_LOSS] = "lock_loss";
     check_name[CHECK_PLL_PINS] = "pll_pins_known";
+    check_name[CHECK_CLOCK_STOPPED] = "r5_one_sided_reset_clock_stopped";
     for (i = 0; i < CHECKS; i = i + 1) begin
       check_errors[i] = 0;
       check_used[i] = 1'b0;
@@ -719,11 +811,13 @@ module fourstate_tb;
       check_used[CHECK_FABRIC_RESET] = 1'b1;
       check_used[CHECK_CORE_RESET] = 1'b1;
       check_used[CHECK_LOCK_LOSS] = 1'b1;
+      check_used[CHECK_CLOCK_STOPPED] = 1'b1;
       if (expect_total != 9 || packet_mem[1] === MISSING) begin
         error_in(CHECK_POWER_ON, {"case files incomplete in ", case_dir});
         finish_run();
       end
       power_on();
+      one_sided_resets_clock_stopped();
       start_pll();
       start_searches();
       fabric_reset();

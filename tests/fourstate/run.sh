@@ -2,7 +2,8 @@
 # Four-state simulation of fte_top
 set -u
 cd "$(dirname "$0")/../.."
-out=build/fourstate
+# FOURSTATE_OUT may name another output folder, as the self-test does
+out=${FOURSTATE_OUT:-build/fourstate}
 mkdir -p "$out"
 passed=0
 failed=0
@@ -144,7 +145,7 @@ for test in "${tests[@]}"; do
         fail "$test simulation" "it did not finish ($(grep '^exit status' "$log")); see $log"
     fi
     case "$test" in
-        resets) wanted=6 ;;
+        resets) wanted=7 ;;
         sram) wanted=4 ;;
     esac
     results=$(grep -c '^RESULT ' "$log")
