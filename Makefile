@@ -55,7 +55,7 @@ ci-early-top:
 	$(SIGNOFF) run signoff/fte_top.toml -D variant=ci --early $(CI_FLOW)/fte_top/ci/1_synth.v -j $(JOBS) --out build/signoff/fte_top.early
 
 # CI: every step runs, and the summary says which failed
-CI_STEPS ?= model-check cases-check bench bench-stream mutants fourstate ci-flow ci-floorplan-selftest ci-early-stream ci-early-top
+CI_STEPS ?= model-check cases-check bench bench-stream mutants fourstate fourstate-selftest ci-flow ci-floorplan-selftest ci-early-stream ci-early-top
 ci:
 	tests/run_ci.sh $(CI_STEPS)
 
