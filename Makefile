@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 
 .PHONY: ci-flow ci-floorplan-selftest ci-early-stream ci-early-top
-.PHONY: all model-check cases cases-check bench bench-stream mutants early ci signoff
+.PHONY: all model-check cases cases-check bench bench-stream coverage mutants mutants-stream early ci signoff
 
 all: ci
 
@@ -32,6 +32,14 @@ bench-stream:
 mutants:
 	$(SIGNOFF) run signoff/fte_top.toml --only mutants -j $(JOBS) --out build/signoff/fte_top.mutants
 
+mutants-stream:
+	$(SIGNOFF) run signoff/fte_stream.toml --only mutants -j $(JOBS) --out build/signoff/fte_stream.mutants
+
+# Line and branch coverage of the bench at both levels
+coverage:
+	$(SIGNOFF) run signoff/fte_top.toml --only coverage -j $(JOBS) --out build/signoff/fte_top.coverage
+	$(SIGNOFF) run signoff/fte_stream.toml --only coverage -j $(JOBS) --out build/signoff/fte_stream.coverage
+
 -include flow/flow.mk
 -include flow/top.mk
 -include tests/scan/scan.mk
@@ -55,7 +63,7 @@ ci-early-top:
 	$(SIGNOFF) run signoff/fte_top.toml -D variant=ci --early $(CI_FLOW)/fte_top/ci/1_synth.v -j $(JOBS) --out build/signoff/fte_top.early
 
 # CI: every step runs, and the summary says which failed
-CI_STEPS ?= model-check cases-check bench bench-stream mutants fourstate fourstate-selftest ci-flow ci-floorplan-selftest ci-early-stream ci-early-top
+CI_STEPS ?= model-check cases-check bench bench-stream coverage mutants mutants-stream fourstate fourstate-selftest ci-flow ci-floorplan-selftest ci-early-stream ci-early-top
 ci:
 	tests/run_ci.sh $(CI_STEPS)
 
