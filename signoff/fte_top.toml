@@ -124,6 +124,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lock-up latches are inserted after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lock-up latches where a chain changes clock tree or crosses a partition edge; transparent while the clock is low"
+
 [[coverage.exclude]]
 module = "magnitude"
 text = ["shifted[16] ? 16'hffff"]
