@@ -75,3 +75,18 @@ fourstate:
 # The four-state check fails on two faulty copies of the RTL
 fourstate-selftest:
 	tests/fourstate/selftest.sh
+
+# Full build and sign-off: every level from a clean checkout to GDS, the sign-off
+# command at both levels in every mode, and the project's own scripts. Every step
+# runs whatever the one before gave, and the summary names the failures.
+SIGNOFF_STEPS ?= flow-stream-final handoff-stream signoff-stream flow-top-final handoff-top \
+	signoff-top scan-sim-stream scan-sim-top checks
+signoff:
+	tests/run_ci.sh $(SIGNOFF_STEPS)
+
+.PHONY: signoff-stream signoff-top
+signoff-stream:
+	$(SIGNOFF) run signoff/fte_stream.toml --record -j $(JOBS) --out build/signoff/fte_stream
+
+signoff-top:
+	$(SIGNOFF) run signoff/fte_top.toml --record -j $(JOBS) --out build/signoff/fte_top
