@@ -19,7 +19,10 @@ FLOW_TOP_ARGS ?=
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-FLOW_ORFS_STREAM = $(FLOW_ORFS) DESIGN_CONFIG=flow/fte_stream/config.mk SDC_FILE=$(FLOW_STREAM_SDC) $(FLOW_STREAM_ARGS)
+# ORFS unsets SDC_FILE before the clock tree step, so the hooks that read the constraints
+# again take them from FLOW_BLOCK_SDC
+FLOW_ORFS_STREAM = $(FLOW_ORFS) DESIGN_CONFIG=flow/fte_stream/config.mk SDC_FILE=$(FLOW_STREAM_SDC) \
+	FLOW_BLOCK_SDC=$(FLOW_STREAM_SDC) $(FLOW_STREAM_ARGS)
 FLOW_ORFS_TOP = $(FLOW_ORFS) DESIGN_CONFIG=flow/fte_top/config.mk SDC_FILE=$(FLOW_TOP_SDC) \
 	FLOW_STREAM_VIEWS=$(FLOW_STREAM_RESULTS) $(FLOW_TOP_ARGS)
 
@@ -41,10 +44,12 @@ endef
 
 FLOW_STREAM_FLOORPLAN_SCRIPTS = flow/fte_stream/floorplan.tcl flow/fte_stream/pins.tcl flow/lib/scan_swap.tcl
 FLOW_STREAM_MACRO_SCRIPTS = flow/fte_stream/macros.tcl flow/fte_stream/blockages.tcl
+FLOW_STREAM_CLOCK_SCRIPTS = flow/lib/clock_prepare.tcl flow/lib/clock_finish.tcl
 FLOW_TOP_FLOORPLAN_SCRIPTS = flow/fte_top/floorplan.tcl flow/fte_top/pins.tcl flow/lib/scan_swap.tcl
 FLOW_TOP_MACRO_SCRIPTS = flow/fte_top/macros.tcl flow/fte_top/blockages.tcl
 
 .PHONY: flow-stream-synth flow-stream-floorplan flow-stream-gp flow-stream-place flow-stream-timing \
+	flow-stream-cts flow-stream-route flow-stream-final flow-stream-final-timing handoff-stream \
 	flow-stream-abstract flow-stream-early flow-ci flow-ci-checks flow-top-synth flow-top-floorplan flow-top-place \
 	flow-top-timing flow-top-early check-floorplan check-floorplan-selftest
 
@@ -75,15 +80,53 @@ flow-stream-timing:
 	  FLOW_TIMING_ODB=$(FLOW_STREAM_TIMING_ODB) FLOW_TIMING_SDC=$(FLOW_STREAM_SDC) \
 	  FLOW_TIMING_OUT=$(FLOW_STREAM_REPORTS)/timing_place
 
-# Partition: abstract for the top, one session a corner, from an SDC without driving cells
-FLOW_STREAM_ABSTRACT_ODB ?= $(FLOW_STREAM_RESULTS)/3_place.odb
+# Partition: clock tree with the SRAMs hung on the register tree, then setup and hold repair
+# at both corners against the constraints read again
+flow-stream-cts: flow-stream-floorplan
+	$(call flow_restart,$(FLOW_STREAM_RESULTS)/4_1_cts.odb,$(FLOW_STREAM_CLOCK_SCRIPTS))
+	$(FLOW_ORFS_STREAM) cts
+
+# Partition: global route with repair, detailed route on M2 to M5, filler cells
+flow-stream-route: flow-stream-cts
+	$(FLOW_ORFS_STREAM) route
+
+# Partition: final database, GDS, netlist and SPEF, then the routed timing at both corners
+flow-stream-final: flow-stream-route
+	$(FLOW_ORFS_STREAM) finish
+	$(MAKE) --no-print-directory flow-stream-final-timing
+
+flow-stream-final-timing:
+	$(FLOW_ORFS_STREAM) run RUN_SCRIPT=flow/lib/route_timing.tcl RUN_LOG_NAME_STEM=timing_final \
+	  FLOW_TIMING_ODB=$(FLOW_STREAM_RESULTS)/6_final.odb FLOW_TIMING_SPEF=$(FLOW_STREAM_RESULTS)/6_final.spef \
+	  FLOW_TIMING_SDC=$(FLOW_STREAM_SDC) FLOW_TIMING_OUT=$(FLOW_STREAM_REPORTS)/timing_final
+
+# Partition: abstract for the top, one session a corner, from an SDC without driving cells.
+# A routed database is timed with its SPEF, a placed one with estimated parasitics.
+FLOW_STREAM_ABSTRACT_ODB ?= $(FLOW_STREAM_RESULTS)/6_final.odb
+FLOW_STREAM_ABSTRACT_SPEF ?= $(FLOW_STREAM_RESULTS)/6_final.spef
 flow-stream-abstract:
 	@test -e $(FLOW_STREAM_ABSTRACT_ODB) || { echo "flow-stream-abstract: no $(FLOW_STREAM_ABSTRACT_ODB)"; exit 1; }
 	for corner in SS TT FF; do \
 	  $(FLOW_ORFS_STREAM) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    FLOW_ABSTRACT_CORNER=$$corner FLOW_ABSTRACT_ODB=$(FLOW_STREAM_ABSTRACT_ODB) \
-	    FLOW_ABSTRACT_SDC=$(FLOW_STREAM_SDC) || exit 1; \
+	    FLOW_ABSTRACT_SPEF=$(FLOW_STREAM_ABSTRACT_SPEF) FLOW_ABSTRACT_SDC=$(FLOW_STREAM_SDC) || exit 1; \
 	done
+
+# Partition: hand-off views for the top, all from the final database
+FLOW_STREAM_HANDOFF = build/handoff/fte_stream
+handoff-stream: flow-stream-final
+	$(MAKE) --no-print-directory flow-stream-abstract
+	rm -rf $(FLOW_STREAM_HANDOFF)
+	mkdir -p $(FLOW_STREAM_HANDOFF)
+	cp $(FLOW_STREAM_RESULTS)/6_final.gds $(FLOW_STREAM_HANDOFF)/fte_stream.gds
+	cp $(FLOW_STREAM_RESULTS)/6_final.v $(FLOW_STREAM_HANDOFF)/fte_stream.v
+	cp $(FLOW_STREAM_RESULTS)/6_final.spef $(FLOW_STREAM_HANDOFF)/fte_stream.spef
+	cp $(FLOW_STREAM_RESULTS)/fte_stream.lef $(FLOW_STREAM_HANDOFF)/fte_stream.lef
+	for corner in ss tt ff; do \
+	  cp $(FLOW_STREAM_RESULTS)/fte_stream_$$corner.lib $(FLOW_STREAM_HANDOFF)/ || exit 1; \
+	done
+	cp constraints/fte_stream_func.sdc constraints/fte_stream_shift.sdc $(FLOW_STREAM_HANDOFF)/
+	ls -l $(FLOW_STREAM_HANDOFF)
 
 # Partition: the globally placed database that 'signoff run --early' reads
 flow-stream-early: flow-stream-gp

@@ -38,3 +38,63 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - \-
      - \-
      - :doc:`2026-12-22-top-mask`
+   * - 2026-12-22 top grid
+     - fte_top
+     - floorplan
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`2026-12-22-top-grid`
+   * - 2026-12-22 top clock trees
+     - fte_top
+     - clock tree
+     - -218.2 (scan paths)
+     - -3,533.9
+     - +9.9, 1,529 hold buffers
+     - \-
+     - \-
+     - \-
+     - :doc:`2026-12-22-top-cts`
+   * - 2026-12-22 stream clock tree
+     - fte_stream
+     - clock tree, chains stitched
+     - +113.5
+     - 0
+     - +9.4 (FF)
+     - \-
+     - \-
+     - 16,097
+     - :doc:`2026-12-22-stream-cts`
+   * - 2026-12-22 stream route, first
+     - fte_stream
+     - GDS, sign-off run
+     - +85.5
+     - 0
+     - -4.4 (FF)
+     - 0
+     - 0
+     - 16,149
+     - :doc:`2026-12-22-stream-route`
+   * - 2026-12-22 top route
+     - fte_top
+     - global route; detailed route stopped at 85 markers and restarted
+     - -324.6 (scan paths, global route)
+     - -4,892.6
+     - 449 more hold buffers
+     - 0
+     - 85 (double-width trunk rule)
+     - \-
+     - :doc:`2026-12-22-top-route`
+   * - 2026-12-22 stream route, margins
+     - fte_stream
+     - GDS, sign-off run
+     - +57.9
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 16,333
+     - :doc:`2026-12-22-stream-route`

@@ -58,3 +58,8 @@ reason = "scan flops and chains are inserted after synthesis"
 module = "magnitude"
 text = ["shifted[16] ? 16'hffff"]
 reason = "every tap of a segment is at most 256 in magnitude, so a hypothesis is at most 8 x 16 x 256 = 32,768 and larger + 3/8 smaller stays below 36,000; no input sets bit 16 of the estimate"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's port list carries test_mode as the architecture gives it; the clock gates take scan_en as their test enable, and the top's clock muxes select scan_clk, so nothing inside the partition reads it"

@@ -153,3 +153,346 @@ reason = "the state register is reset to IDLE and loaded only with its 12 named 
 module = "timing_interp"
 text = ["default: begin"]
 reason = "the state register is reset to IDLE and loaded only with its 3 named states"
+
+# Supply feed points for the drop analysis, written by make top-power-sources
+# from the bump map (flow/fte_top/bumps.tcl)
+[power]
+# Feed points of the bump map in flow/fte_top/bumps.tcl (40.0 um pitch, 16.0 um pads)
+sources.VDD = [
+  ["M9", 74.160, 24.656],
+  ["M9", 66.160, 24.656],
+  ["M9", 154.160, 24.656],
+  ["M9", 146.160, 24.656],
+  ["M9", 234.160, 24.656],
+  ["M9", 226.160, 24.656],
+  ["M9", 314.160, 24.656],
+  ["M9", 306.160, 24.656],
+  ["M9", 394.160, 24.656],
+  ["M9", 386.160, 24.656],
+  ["M9", 474.160, 24.656],
+  ["M9", 466.160, 24.656],
+  ["M9", 554.160, 24.656],
+  ["M9", 546.160, 24.656],
+  ["M9", 34.160, 64.656],
+  ["M9", 26.160, 64.656],
+  ["M9", 114.160, 64.656],
+  ["M9", 106.160, 64.656],
+  ["M9", 194.160, 64.656],
+  ["M9", 186.160, 64.656],
+  ["M9", 274.160, 64.656],
+  ["M9", 266.160, 64.656],
+  ["M9", 354.160, 64.656],
+  ["M9", 346.160, 64.656],
+  ["M9", 434.160, 64.656],
+  ["M9", 426.160, 64.656],
+  ["M9", 514.160, 64.656],
+  ["M9", 506.160, 64.656],
+  ["M9", 594.160, 64.656],
+  ["M9", 586.160, 64.656],
+  ["M9", 74.160, 104.656],
+  ["M9", 66.160, 104.656],
+  ["M9", 154.160, 104.656],
+  ["M9", 146.160, 104.656],
+  ["M9", 234.160, 104.656],
+  ["M9", 226.160, 104.656],
+  ["M9", 314.160, 104.656],
+  ["M9", 306.160, 104.656],
+  ["M9", 394.160, 104.656],
+  ["M9", 386.160, 104.656],
+  ["M9", 474.160, 104.656],
+  ["M9", 466.160, 104.656],
+  ["M9", 554.160, 104.656],
+  ["M9", 546.160, 104.656],
+  ["M9", 34.160, 144.656],
+  ["M9", 26.160, 144.656],
+  ["M9", 114.160, 144.656],
+  ["M9", 106.160, 144.656],
+  ["M9", 194.160, 144.656],
+  ["M9", 186.160, 144.656],
+  ["M9", 274.160, 144.656],
+  ["M9", 266.160, 144.656],
+  ["M9", 354.160, 144.656],
+  ["M9", 346.160, 144.656],
+  ["M9", 434.160, 144.656],
+  ["M9", 426.160, 144.656],
+  ["M9", 514.160, 144.656],
+  ["M9", 506.160, 144.656],
+  ["M9", 594.160, 144.656],
+  ["M9", 586.160, 144.656],
+  ["M9", 74.160, 184.656],
+  ["M9", 66.160, 184.656],
+  ["M9", 154.160, 184.656],
+  ["M9", 146.160, 184.656],
+  ["M9", 234.160, 184.656],
+  ["M9", 226.160, 184.656],
+  ["M9", 314.160, 184.656],
+  ["M9", 306.160, 184.656],
+  ["M9", 394.160, 184.656],
+  ["M9", 386.160, 184.656],
+  ["M9", 474.160, 184.656],
+  ["M9", 466.160, 184.656],
+  ["M9", 554.160, 184.656],
+  ["M9", 546.160, 184.656],
+  ["M9", 114.160, 224.656],
+  ["M9", 106.160, 224.656],
+  ["M9", 194.160, 224.656],
+  ["M9", 186.160, 224.656],
+  ["M9", 274.160, 224.656],
+  ["M9", 266.160, 224.656],
+  ["M9", 354.160, 224.656],
+  ["M9", 346.160, 224.656],
+  ["M9", 434.160, 224.656],
+  ["M9", 426.160, 224.656],
+  ["M9", 514.160, 224.656],
+  ["M9", 506.160, 224.656],
+  ["M9", 594.160, 224.656],
+  ["M9", 586.160, 224.656],
+  ["M9", 74.160, 264.656],
+  ["M9", 66.160, 264.656],
+  ["M9", 154.160, 264.656],
+  ["M9", 146.160, 264.656],
+  ["M9", 234.160, 264.656],
+  ["M9", 226.160, 264.656],
+  ["M9", 314.160, 264.656],
+  ["M9", 306.160, 264.656],
+  ["M9", 394.160, 264.656],
+  ["M9", 386.160, 264.656],
+  ["M9", 474.160, 264.656],
+  ["M9", 466.160, 264.656],
+  ["M9", 554.160, 264.656],
+  ["M9", 546.160, 264.656],
+  ["M9", 34.160, 304.656],
+  ["M9", 26.160, 304.656],
+  ["M9", 114.160, 304.656],
+  ["M9", 106.160, 304.656],
+  ["M9", 194.160, 304.656],
+  ["M9", 186.160, 304.656],
+  ["M9", 274.160, 304.656],
+  ["M9", 266.160, 304.656],
+  ["M9", 354.160, 304.656],
+  ["M9", 346.160, 304.656],
+  ["M9", 434.160, 304.656],
+  ["M9", 426.160, 304.656],
+  ["M9", 514.160, 304.656],
+  ["M9", 506.160, 304.656],
+  ["M9", 594.160, 304.656],
+  ["M9", 586.160, 304.656],
+  ["M9", 74.160, 344.656],
+  ["M9", 66.160, 344.656],
+  ["M9", 154.160, 344.656],
+  ["M9", 146.160, 344.656],
+  ["M9", 234.160, 344.656],
+  ["M9", 226.160, 344.656],
+  ["M9", 314.160, 344.656],
+  ["M9", 306.160, 344.656],
+  ["M9", 394.160, 344.656],
+  ["M9", 386.160, 344.656],
+  ["M9", 474.160, 344.656],
+  ["M9", 466.160, 344.656],
+  ["M9", 554.160, 344.656],
+  ["M9", 546.160, 344.656],
+  ["M9", 34.160, 384.656],
+  ["M9", 26.160, 384.656],
+  ["M9", 114.160, 384.656],
+  ["M9", 106.160, 384.656],
+  ["M9", 194.160, 384.656],
+  ["M9", 186.160, 384.656],
+  ["M9", 274.160, 384.656],
+  ["M9", 266.160, 384.656],
+  ["M9", 354.160, 384.656],
+  ["M9", 346.160, 384.656],
+  ["M9", 434.160, 384.656],
+  ["M9", 426.160, 384.656],
+  ["M9", 514.160, 384.656],
+  ["M9", 506.160, 384.656],
+  ["M9", 594.160, 384.656],
+  ["M9", 586.160, 384.656],
+  ["M9", 74.160, 424.656],
+  ["M9", 66.160, 424.656],
+  ["M9", 154.160, 424.656],
+  ["M9", 146.160, 424.656],
+  ["M9", 234.160, 424.656],
+  ["M9", 226.160, 424.656],
+  ["M9", 314.160, 424.656],
+  ["M9", 306.160, 424.656],
+  ["M9", 394.160, 424.656],
+  ["M9", 386.160, 424.656],
+  ["M9", 474.160, 424.656],
+  ["M9", 466.160, 424.656],
+  ["M9", 554.160, 424.656],
+  ["M9", 546.160, 424.656],
+]
+sources.VSS = [
+  ["M9", 38.160, 24.656],
+  ["M9", 30.160, 24.656],
+  ["M9", 118.160, 24.656],
+  ["M9", 110.160, 24.656],
+  ["M9", 198.160, 24.656],
+  ["M9", 190.160, 24.656],
+  ["M9", 278.160, 24.656],
+  ["M9", 270.160, 24.656],
+  ["M9", 358.160, 24.656],
+  ["M9", 350.160, 24.656],
+  ["M9", 438.160, 24.656],
+  ["M9", 430.160, 24.656],
+  ["M9", 518.160, 24.656],
+  ["M9", 510.160, 24.656],
+  ["M9", 598.160, 24.656],
+  ["M9", 590.160, 24.656],
+  ["M9", 78.160, 64.656],
+  ["M9", 70.160, 64.656],
+  ["M9", 158.160, 64.656],
+  ["M9", 150.160, 64.656],
+  ["M9", 238.160, 64.656],
+  ["M9", 230.160, 64.656],
+  ["M9", 318.160, 64.656],
+  ["M9", 310.160, 64.656],
+  ["M9", 398.160, 64.656],
+  ["M9", 390.160, 64.656],
+  ["M9", 478.160, 64.656],
+  ["M9", 470.160, 64.656],
+  ["M9", 558.160, 64.656],
+  ["M9", 550.160, 64.656],
+  ["M9", 38.160, 104.656],
+  ["M9", 30.160, 104.656],
+  ["M9", 118.160, 104.656],
+  ["M9", 110.160, 104.656],
+  ["M9", 198.160, 104.656],
+  ["M9", 190.160, 104.656],
+  ["M9", 278.160, 104.656],
+  ["M9", 270.160, 104.656],
+  ["M9", 358.160, 104.656],
+  ["M9", 350.160, 104.656],
+  ["M9", 438.160, 104.656],
+  ["M9", 430.160, 104.656],
+  ["M9", 518.160, 104.656],
+  ["M9", 510.160, 104.656],
+  ["M9", 598.160, 104.656],
+  ["M9", 590.160, 104.656],
+  ["M9", 78.160, 144.656],
+  ["M9", 70.160, 144.656],
+  ["M9", 158.160, 144.656],
+  ["M9", 150.160, 144.656],
+  ["M9", 238.160, 144.656],
+  ["M9", 230.160, 144.656],
+  ["M9", 318.160, 144.656],
+  ["M9", 310.160, 144.656],
+  ["M9", 398.160, 144.656],
+  ["M9", 390.160, 144.656],
+  ["M9", 478.160, 144.656],
+  ["M9", 470.160, 144.656],
+  ["M9", 558.160, 144.656],
+  ["M9", 550.160, 144.656],
+  ["M9", 38.160, 184.656],
+  ["M9", 30.160, 184.656],
+  ["M9", 118.160, 184.656],
+  ["M9", 110.160, 184.656],
+  ["M9", 198.160, 184.656],
+  ["M9", 190.160, 184.656],
+  ["M9", 278.160, 184.656],
+  ["M9", 270.160, 184.656],
+  ["M9", 358.160, 184.656],
+  ["M9", 350.160, 184.656],
+  ["M9", 438.160, 184.656],
+  ["M9", 430.160, 184.656],
+  ["M9", 518.160, 184.656],
+  ["M9", 510.160, 184.656],
+  ["M9", 598.160, 184.656],
+  ["M9", 590.160, 184.656],
+  ["M9", 30.160, 212.656],
+  ["M9", 38.160, 212.656],
+  ["M9", 78.160, 224.656],
+  ["M9", 70.160, 224.656],
+  ["M9", 158.160, 224.656],
+  ["M9", 150.160, 224.656],
+  ["M9", 238.160, 224.656],
+  ["M9", 230.160, 224.656],
+  ["M9", 318.160, 224.656],
+  ["M9", 310.160, 224.656],
+  ["M9", 398.160, 224.656],
+  ["M9", 390.160, 224.656],
+  ["M9", 478.160, 224.656],
+  ["M9", 470.160, 224.656],
+  ["M9", 558.160, 224.656],
+  ["M9", 550.160, 224.656],
+  ["M9", 38.160, 264.656],
+  ["M9", 30.160, 264.656],
+  ["M9", 118.160, 264.656],
+  ["M9", 110.160, 264.656],
+  ["M9", 198.160, 264.656],
+  ["M9", 190.160, 264.656],
+  ["M9", 278.160, 264.656],
+  ["M9", 270.160, 264.656],
+  ["M9", 358.160, 264.656],
+  ["M9", 350.160, 264.656],
+  ["M9", 438.160, 264.656],
+  ["M9", 430.160, 264.656],
+  ["M9", 518.160, 264.656],
+  ["M9", 510.160, 264.656],
+  ["M9", 598.160, 264.656],
+  ["M9", 590.160, 264.656],
+  ["M9", 78.160, 304.656],
+  ["M9", 70.160, 304.656],
+  ["M9", 158.160, 304.656],
+  ["M9", 150.160, 304.656],
+  ["M9", 238.160, 304.656],
+  ["M9", 230.160, 304.656],
+  ["M9", 318.160, 304.656],
+  ["M9", 310.160, 304.656],
+  ["M9", 398.160, 304.656],
+  ["M9", 390.160, 304.656],
+  ["M9", 478.160, 304.656],
+  ["M9", 470.160, 304.656],
+  ["M9", 558.160, 304.656],
+  ["M9", 550.160, 304.656],
+  ["M9", 38.160, 344.656],
+  ["M9", 30.160, 344.656],
+  ["M9", 118.160, 344.656],
+  ["M9", 110.160, 344.656],
+  ["M9", 198.160, 344.656],
+  ["M9", 190.160, 344.656],
+  ["M9", 278.160, 344.656],
+  ["M9", 270.160, 344.656],
+  ["M9", 358.160, 344.656],
+  ["M9", 350.160, 344.656],
+  ["M9", 438.160, 344.656],
+  ["M9", 430.160, 344.656],
+  ["M9", 518.160, 344.656],
+  ["M9", 510.160, 344.656],
+  ["M9", 598.160, 344.656],
+  ["M9", 590.160, 344.656],
+  ["M9", 78.160, 384.656],
+  ["M9", 70.160, 384.656],
+  ["M9", 158.160, 384.656],
+  ["M9", 150.160, 384.656],
+  ["M9", 238.160, 384.656],
+  ["M9", 230.160, 384.656],
+  ["M9", 318.160, 384.656],
+  ["M9", 310.160, 384.656],
+  ["M9", 398.160, 384.656],
+  ["M9", 390.160, 384.656],
+  ["M9", 478.160, 384.656],
+  ["M9", 470.160, 384.656],
+  ["M9", 558.160, 384.656],
+  ["M9", 550.160, 384.656],
+  ["M9", 38.160, 424.656],
+  ["M9", 30.160, 424.656],
+  ["M9", 118.160, 424.656],
+  ["M9", 110.160, 424.656],
+  ["M9", 198.160, 424.656],
+  ["M9", 190.160, 424.656],
+  ["M9", 278.160, 424.656],
+  ["M9", 270.160, 424.656],
+  ["M9", 358.160, 424.656],
+  ["M9", 350.160, 424.656],
+  ["M9", 438.160, 424.656],
+  ["M9", 430.160, 424.656],
+  ["M9", 518.160, 424.656],
+  ["M9", 510.160, 424.656],
+  ["M9", 598.160, 424.656],
+  ["M9", 590.160, 424.656],
+]
+sources.VDD_PLL = [
+  ["M9", 26.160, 236.656],
+  ["M9", 34.160, 236.656],
+]

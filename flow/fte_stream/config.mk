@@ -41,8 +41,27 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 # Placement: setup repair after resizing, and the supply pins of added cells joined after each step
-export POST_GLOBAL_PLACE_TCL = flow/lib/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = flow/lib/post_global_place.tcl
 export POST_RESIZE_TCL = flow/lib/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/connect_supplies.tcl
 export PLACE_DENSITY ?= 0.62
 export TNS_END_PERCENT = 100
+
+# Timing corners: every OpenROAD step times SS and FF together, with the SRAMs' typical view
+# in both, so that hold is repaired at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Routed hold came out up to 14 ps worse than the global-route estimate on paths with large
+# clock skew, and routed slew up to 5% over the estimate on long flop outputs
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
+# Clock tree: the ORFS repair is skipped, because the port budgets only hold once the SDC
+# has been read again with the tree built, which clock_finish.tcl does before its repair
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/lib/clock_prepare.tcl
+export POST_CTS_TCL = flow/lib/clock_finish.tcl
+export FLOW_CLOCK_MACRO_MASTERS = fakeram_256x64 fakeram_256x128

@@ -48,9 +48,30 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement: setup repair after resizing, and the supply pins of added cells joined after each step
-export POST_GLOBAL_PLACE_TCL = flow/lib/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = flow/lib/post_global_place.tcl
 export POST_RESIZE_TCL = flow/lib/repair_setup.tcl
 export PRE_DETAIL_PLACE_TCL = flow/fte_top/fence.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/connect_supplies.tcl
 export PLACE_DENSITY ?= 0.60
 export TNS_END_PERCENT = 100
+
+# Corners from the clock tree on, when flow/top.mk sets CORNERS: setup at SS, hold at SS and FF
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FLOW_STREAM_VIEWS)/fte_stream_ss.lib views/pll/fte_pll_ss.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FLOW_STREAM_VIEWS)/fte_stream_ff.lib views/pll/fte_pll_ff.lib
+
+# Clock trees: the core trunk, H-tree and column taps are placed by script and the tree builder
+# adds only the leaf trees. Timing is repaired after the balance, with the SDC read again.
+export PRE_CTS_TCL = flow/fte_top/clock_tree.tcl
+export POST_CTS_TCL = flow/fte_top/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN ?= 10
+
+# Routing: signals on M2 to M7, with M1 for pin access only
+export PRE_GLOBAL_ROUTE_TCL = flow/fte_top/global_route.tcl
+
+# Final: M8 and M9 resistance for the flow's own drop analysis, and the partitions' GDS
+export PRE_FINAL_REPORT_TCL = flow/fte_top/final_report.tcl
+export PWR_NETS_VOLTAGES = VDD 0.7 VDD_PLL 0.7
+export GND_NETS_VOLTAGES = VSS 0
+export ADDITIONAL_GDS = $(FLOW_STREAM_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.* fte_pll

@@ -1,4 +1,4 @@
-# Abstract of a placed block for one corner
+# Abstract of a block for one corner
 
 # Write each corner in a session of its own: with several corners loaded, every view got the
 # slow corner's clock-to-output. The SDC is read without set_driving_cell, which
@@ -22,6 +22,24 @@ foreach library [concat $::env([dict get $libraries $corner]) [env_var_or_empty 
 }
 read_db $::env(FLOW_ABSTRACT_ODB)
 
+# Time a routed block with its built tree and its extracted parasitics
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set spef [env_var_or_empty FLOW_ABSTRACT_SPEF]
+  if {$spef eq "" || ![file exists $spef]} {
+    error "abstract.tcl: $::env(FLOW_ABSTRACT_ODB) is routed, but FLOW_ABSTRACT_SPEF ($spef) is missing"
+  }
+  read_spef $spef
+  set ::clock_tree_built 1
+}
+puts "abstract: $::env(FLOW_ABSTRACT_ODB), [expr {$routed ? "routed, parasitics from $spef" : "placed, estimated parasitics"}]"
+
 # Read constraints without driving cells
 rename set_driving_cell flow_set_driving_cell
 proc set_driving_cell {args} {}
@@ -31,8 +49,10 @@ foreach sdc $::env(FLOW_ABSTRACT_SDC) {
 rename set_driving_cell {}
 rename flow_set_driving_cell set_driving_cell
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {!$routed} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # Write the views

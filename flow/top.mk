@@ -1,0 +1,77 @@
+# Top flow from the clock trees to the hand-off views
+
+# From the clock tree on, the top is timed at SS and FF in every session, and the POST_CTS
+# hook reads the functional SDC under a name of its own
+FLOW_TOP_CORNERS = WC BC
+FLOW_ORFS_TOP_LATE = $(FLOW_ORFS_TOP) CORNERS='$(FLOW_TOP_CORNERS)' FLOW_TOP_BLOCK_SDC=$(FLOW_TOP_SDC)
+FLOW_TOP_CTS_SCRIPTS = flow/fte_top/clock_tree.tcl flow/fte_top/clock_balance.tcl
+FLOW_TOP_GRT_SCRIPTS = flow/fte_top/global_route.tcl
+FLOW_HANDOFF_TOP = build/handoff/fte_top
+
+.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final handoff-top flow-top-clock-report \
+	flow-top-route-timing top-power-sources
+
+# Top: clock trees, balance against the partitions' latency, timing repair at both corners
+flow-top-cts: flow-top-place
+	$(call flow_restart,$(FLOW_TOP_RESULTS)/4_1_cts.odb,$(FLOW_TOP_CTS_SCRIPTS))
+	$(FLOW_ORFS_TOP_LATE) cts
+	$(MAKE) --no-print-directory flow-top-clock-report FLOW_CLOCK_STAGE=cts
+
+# Top: global routing alone, to judge a change before detailed routing
+flow-top-grt: flow-top-cts
+	$(call flow_restart,$(FLOW_TOP_RESULTS)/5_1_grt.odb,$(FLOW_TOP_GRT_SCRIPTS))
+	$(FLOW_ORFS_TOP_LATE) grt
+
+# Top: global and detailed routing on M2 to M7
+flow-top-route: flow-top-grt
+	$(FLOW_ORFS_TOP_LATE) route
+
+# Top: extraction, final report and the GDS with the partitions' GDS merged
+flow-top-final: flow-top-route
+	@test -e $(FLOW_STREAM_RESULTS)/6_final.gds || \
+	  { echo "flow-top-final: no partition GDS $(FLOW_STREAM_RESULTS)/6_final.gds; route the partition first"; exit 1; }
+	$(FLOW_ORFS_TOP_LATE) finish
+	$(MAKE) --no-print-directory flow-top-clock-report FLOW_CLOCK_STAGE=final \
+	  FLOW_CLOCK_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory flow-top-route-timing
+
+# Clock report of one stage, one session a corner
+FLOW_CLOCK_STAGE ?= cts
+FLOW_CLOCK_SPEF ?=
+flow-top-clock-report:
+	rm -f $(FLOW_TOP_REPORTS)/clock_$(FLOW_CLOCK_STAGE).txt
+	for corner in WC BC; do \
+	  $(FLOW_ORFS_TOP) run RUN_SCRIPT=flow/lib/top_clock_report.tcl RUN_LOG_NAME_STEM=clock_$(FLOW_CLOCK_STAGE)_$$corner \
+	    FLOW_CLOCK_CORNER=$$corner FLOW_CLOCK_ODB=$(FLOW_TOP_RESULTS)/$(if $(filter final,$(FLOW_CLOCK_STAGE)),6_final,4_cts).odb \
+	    FLOW_CLOCK_SPEF=$(FLOW_CLOCK_SPEF) FLOW_CLOCK_SDC=$(FLOW_TOP_SDC) \
+	    FLOW_CLOCK_OUT=$(FLOW_TOP_REPORTS)/clock_$(FLOW_CLOCK_STAGE).txt || exit 1; \
+	done
+
+# Routed timing at both corners, each corner annotated from the extracted parasitics
+flow-top-route-timing:
+	$(FLOW_ORFS_TOP_LATE) run RUN_SCRIPT=flow/lib/route_timing.tcl RUN_LOG_NAME_STEM=timing_final \
+	  FLOW_TIMING_ODB=$(FLOW_TOP_RESULTS)/6_final.odb FLOW_TIMING_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef \
+	  FLOW_TIMING_SDC=$(FLOW_TOP_SDC) FLOW_TIMING_OUT=$(FLOW_TOP_REPORTS)/timing_final
+
+# Power sources of the bump map for the sign-off IR check, from the grid of a stage's database
+FLOW_SOURCES_STAGE ?= 6_final
+top-power-sources:
+	$(FLOW_ORFS_TOP) run RUN_SCRIPT=flow/fte_top/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
+	  FLOW_SOURCES_ODB=$(FLOW_TOP_RESULTS)/$(FLOW_SOURCES_STAGE).odb FLOW_SOURCES_OUT=$(FLOW_TOP_RESULTS)/power_sources.toml
+
+# Hand-off views: GDS, netlist, SPEF, SDC, and the LEF and Liberty of each corner from the
+# routed database, one session a corner
+handoff-top: flow-top-final
+	mkdir -p $(FLOW_HANDOFF_TOP)
+	cp $(FLOW_TOP_RESULTS)/6_final.gds $(FLOW_HANDOFF_TOP)/fte_top.gds
+	cp $(FLOW_TOP_RESULTS)/6_final.v $(FLOW_HANDOFF_TOP)/fte_top.v
+	cp $(FLOW_TOP_RESULTS)/6_final.spef $(FLOW_HANDOFF_TOP)/fte_top.spef
+	cp constraints/fte_top_func.sdc constraints/fte_top_shift.sdc $(FLOW_HANDOFF_TOP)/
+	for corner in SS TT FF; do \
+	  $(FLOW_ORFS_TOP) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    FLOW_ABSTRACT_CORNER=$$corner FLOW_ABSTRACT_ODB=$(FLOW_TOP_RESULTS)/6_final.odb \
+	    FLOW_ABSTRACT_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef FLOW_ABSTRACT_SDC=$(FLOW_TOP_SDC) || exit 1; \
+	done
+	cp $(FLOW_TOP_RESULTS)/fte_top.lef $(FLOW_TOP_RESULTS)/fte_top_ss.lib $(FLOW_TOP_RESULTS)/fte_top_tt.lib \
+	  $(FLOW_TOP_RESULTS)/fte_top_ff.lib $(FLOW_HANDOFF_TOP)/
+	@echo "handoff-top: views in $(FLOW_HANDOFF_TOP)"
