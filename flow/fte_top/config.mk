@@ -74,4 +74,5 @@ export PRE_FINAL_REPORT_TCL = flow/fte_top/final_report.tcl
 export PWR_NETS_VOLTAGES = VDD 0.7 VDD_PLL 0.7
 export GND_NETS_VOLTAGES = VSS 0
 export ADDITIONAL_GDS = $(FLOW_STREAM_VIEWS)/6_final.gds
-export GDS_ALLOW_EMPTY = fakeram.* fte_pll
+# One regular expression: the SRAMs and the PLL black box have no layout of their own
+export GDS_ALLOW_EMPTY = fakeram.*|fte_pll
