@@ -36,7 +36,7 @@ Figures are from commit f5488b1 and the runs named, at the slow corner (SS) unle
 | Partition power, workload | none stated | 43.6 mW | `make signoff-stream` |
 | Partition cells | plan 27,000; synthesized netlist at most 81,000 | 57,400 synthesized (54,319 logic), 68,545 placed | `make flow-stream-synth`, `make signoff-stream` |
 | Partition size and utilization | 1.3:1, 56% start | core 143.75 x 187.92 um, 60.5% routed | `make signoff-stream` |
-| Top setup slack, placed, SS | -44 ps or better | +23.0 ps (chains stitched) | `make flow-top-place` |
+| Top setup slack, placed, SS | -44 ps or better | -26.1 ps, 1 endpoint (chains stitched) | `make flow-top-place` |
 | Top setup slack, global route | 0 or better | -324.6 ps on scan paths timed with `scan_en` free, **open** | `make flow-top-grt`, runs/2026-12-22-top-route.rst |
 | Top routing | no violations | 0 after detailed routing on M2 to M7 | `make flow-top-route` |
 | Top's own cells | plan 16,000; at most 48,000 | 32,841 (30,429 without buffers) | `make flow-top-synth` |
