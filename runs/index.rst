@@ -98,3 +98,13 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - 0
      - 16,333
      - :doc:`2026-12-22-stream-route`
+   * - 2026-12-22 top final
+     - fte_top
+     - GDS, layout sign-off checks
+     - -185.8 (scan ports)
+     - -2,209.2
+     - -17.7 (FF)
+     - 0
+     - 0 (router)
+     - \-
+     - :doc:`2026-12-22-top-final`

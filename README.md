@@ -18,8 +18,9 @@ ring (red, west end of the band) and the band logic (blue). It is drawn by
 The design is **not signed off**. Both levels are synthesized with scan chains stitched.
 The partition is routed to GDS and has a full `signoff run` in both modes, which fails
 on one open item (port register skew). The top is placed with its power grid and clock
-trees and routed with no router violations; its final stage, GDS and `signoff run` are
-the next work.
+trees, routed with no router violations and written to GDS; a sign-off run of its
+layout checks passes placement, macros, grid, routing, corners, parasitics and clocks,
+and misses setup on the scan ports, hold, IR drop and slew (signoff/pending).
 
 ## Targets and results
 
@@ -39,6 +40,10 @@ Figures are from commit f5488b1 and the runs named, at the slow corner (SS) unle
 | Top setup slack, placed, SS | -44 ps or better | -26.1 ps, 1 endpoint (chains stitched) | `make flow-top-place` |
 | Top setup slack, global route | 0 or better | -324.6 ps on scan paths timed with `scan_en` free, **open** | `make flow-top-grt`, runs/2026-12-22-top-route.rst |
 | Top routing | no violations | 0 after detailed routing on M2 to M7 | `make flow-top-route` |
+| Top setup slack, routed, SS | 0 or better | -185.8 ps on scan port paths, **open** | layout sign-off run, runs/2026-12-22-top-final.rst |
+| Top hold slack, routed, FF | 0 or better | -17.7 ps, 80 SI endpoints, **open** | the same run |
+| Top IR drop | at most 2% | 5.38% VDD, 5.16% VSS, **open** | the same run |
+| Top clocks (tree, slew, port skew) | signoff limits | pass | the same run |
 | Top's own cells | plan 16,000; at most 48,000 | 32,841 (30,429 without buffers) | `make flow-top-synth` |
 | Top die | about 535 x 390 um | 610 x 449 um | `make flow-top-floorplan` |
 | SLVT share | at most 28% | 8.8% partition, 11.3% top (synthesis) | `make flow-stream-synth`, `make flow-top-synth` |
@@ -54,10 +59,10 @@ estimates. The top's figures come from the partition's placed or routed abstract
 
 ## Open items
 - Partition port register skew, 68.4 ps against 44.4 ps (signoff/pending).
-- Top: final stage, GDS, hand-off views and the full `signoff run` in both modes have not
-  been run. Its global-route setup misses are scan paths that the flow times with
-  `scan_en` free (scan_in to SI within the functional bound, lock-up latches into the
-  partitions); the functional paths had +0.6 ps after the clock tree.
+- Top: setup misses on the scan port paths (-185.8 ps), hold at FF (-17.7 ps), IR drop
+  (5.38%), 62 slew misses at the clock muxes' select pins, and 25 reserved command bits
+  not yet listed as unread inputs. Its hand-off views and the full `signoff run` (design,
+  bench, equivalence, crossings, DRC, LVS and the rest) have not been run on this layout.
 - PLL keep-out (review finding R2): on the placed top with a trial global route,
   `make check-pll` found the core VDD straps crossing the ring on M5 to M9 and `scan_clk`
   routed through the ring on M2 and M3. Not yet fixed.
