@@ -119,15 +119,54 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_stream*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lock-up latches are inserted after synthesis"
+reason = "scan flops, chains and lock-up latches are inserted after synthesis; a partition's scan inputs reach only the SI pins of its scan flops, which take D while scan_en is 0, so they are held at 0 for the comparison"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lock-up latches where a chain changes clock tree or crosses a partition edge; transparent while the clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]", "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
+reason = "bits 59:35 of a command packet are unused by every opcode; the interface (Command packets) says that unused bits should be 0 and are ignored"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_frontend.u_command_fifo.read_binary[2]", "u_cmd_frontend.u_command_fifo.read_gray", "u_cmd_frontend.u_command_fifo.write_binary[2]", "u_cmd_frontend.u_command_fifo.write_gray", "u_config_regs.rejected_windows_gray", "u_pll.lock", "u_report_backend.u_report_fifo.read_binary[3]", "u_report_backend.u_report_fifo.read_gray", "u_report_backend.u_report_fifo.write_binary[3]", "u_report_backend.u_report_fifo.write_gray", "u_sample_fifo.u_sample_fifo.read_binary[3]", "u_sample_fifo.u_sample_fifo.read_gray", "u_sample_fifo.u_sample_fifo.write_binary[3]", "u_sample_fifo.u_sample_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, the rejected-window Gray count and the PLL lock, each into a two-stage synchronizer; synthesis shares a pointer's top bit between its binary and Gray registers, since the two are equal"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_reset_ctrl.u_fabric_reset_sync.stage", "u_reset_ctrl.u_power_on_reset_sync.stage"]
+reason = "fabric reset pin, asserted asynchronously and released through the fabric and power-on reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_ctrl.u_core_reset_sync.stage", "u_reset_ctrl.u_power_on_reset_sync.stage"]
+reason = "core reset pin, asserted asynchronously and released through the core and power-on reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pll.lock", "u_reset_ctrl.u_core_reset_sync.stage[17]", "u_reset_ctrl.u_fabric_reset_sync.stage[1]"]
+reason = "the core reset is held until the PLL locks and the fabric is out of reset; each source asserts the other domain's synchronizer asynchronously and releases it through its stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_report_backend.u_report_fifo.memory", "u_sample_fifo.u_sample_fifo.memory", "u_cmd_frontend.u_command_fifo.memory"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_*"]
+to = ["u_stream*.scan_in"]
+reason = "scan shift path through a lock-up latch into a partition chain; it carries data only in shift mode, where every register takes scan_clk, and the partition's scan flops select their functional input while scan_en is 0"
 
 [[coverage.exclude]]
 module = "magnitude"

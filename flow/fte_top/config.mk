@@ -10,9 +10,9 @@ export VERILOG_FILES ?= $(shell python3 flow/lib/design_files.py $(FLOW_DESIGN_J
 # SDC_FILE is given by flow/flow.mk
 export SYNTH_HDL_FRONTEND = slang
 
-# Keep the clock muxes and the PLL clamp as identifiable cells beside the PLL
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 1000000
+# Keep the clock muxes and the PLL clamp as identifiable cells beside the PLL, and flatten the
+# rest at once, as the RTL comparison reads it
+export SYNTH_HIERARCHICAL = 0
 # The slang reader names each module after its instance
 export SYNTH_KEEP_MODULES = clock_mux$$fte_top.u_core_clk_mux clock_mux$$fte_top.u_fabric_clk_mux \
                             pll_clamp$$fte_top.u_pll_clamp
@@ -22,7 +22,9 @@ export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
 export ASAP7_USE_VT ?= LVT SLVT
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS ?= -noabc
+# State registers keep their RTL encoding, and no register moves into a memory or ROM read
+# port, so that each register pairs with its RTL register
+export SYNTH_ARGS ?= -noabc -nofsm -nordff
 
 # Partition and PLL macros
 FLOW_STREAM_VIEWS ?= build/flow/results/asap7/fte_stream/base
@@ -64,7 +66,11 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FLOW_STREAM_VIEWS)/fte_stream_ff.li
 export PRE_CTS_TCL = flow/fte_top/clock_tree.tcl
 export POST_CTS_TCL = flow/fte_top/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN ?= 10
+# Routed hold at FF came out up to 28 ps worse than the flow's estimate on paths between band
+# registers, and routed slew up to 13% over the limit on long nets
+export HOLD_SLACK_MARGIN ?= 30
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # Routing: signals on M2 to M7, with M1 for pin access only
 export PRE_GLOBAL_ROUTE_TCL = flow/fte_top/global_route.tcl

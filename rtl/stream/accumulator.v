@@ -73,8 +73,16 @@ module accumulator #(
   wire       mem_we = write_pending;
   wire [7:0] mem_addr = write_pending ? write_address : (read_request ? read_address : readout_address);
 
+  // Arm the checks once a reset has been applied: in a simulation that starts every
+  // register at random, nothing holds before that
+  reg checks_armed;
+  initial checks_armed = 1'b0;
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       assert (!(read_request && write_pending));
       assert (!(readout_enable && (read_request || write_pending)));
     end

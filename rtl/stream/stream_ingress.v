@@ -74,9 +74,15 @@ module stream_ingress (
     end
   end
 
-  // correlator reads only in even phases
+  // correlator reads only in even phases, checked once a reset has been applied
+  reg checks_armed;
+  initial checks_armed = 1'b0;
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       assert (!(read_enable && phase[0]));
     end
   end

@@ -67,13 +67,14 @@ module band_pipe #(
       reg [2:0]  acc_rd_beam_column;
       reg [6:0]  acc_rd_offset_column;
 
-      // pass the partition reset
-      always @(posedge clk) begin
+      // Keep each column's registers apart: synthesis would merge the four copies into one
+      // register that drives every column across the band. Pass the partition reset.
+      (* keep *) always @(posedge clk) begin
         rst_n <= !reset;
       end
 
       // register valid flags
-      always @(posedge clk) begin
+      (* keep *) always @(posedge clk) begin
         if (reset) begin
           smp_valid_column <= 1'b0;
           ctl_valid_column <= 1'b0;
@@ -88,7 +89,7 @@ module band_pipe #(
       end
 
       // register request fields
-      always @(posedge clk) begin
+      (* keep *) always @(posedge clk) begin
         if (reset) begin
           ctl_op_column <= 2'd0;
           ctl_slot_column <= 2'd0;
@@ -113,7 +114,7 @@ module band_pipe #(
       end
 
       // register data fields
-      always @(posedge clk) begin
+      (* keep *) always @(posedge clk) begin
         smp_data_north <= smp_data[16*column +: 16];
         smp_data_south <= smp_data[16*(column+4) +: 16];
         cfg_data_column <= cfg_data;

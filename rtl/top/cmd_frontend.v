@@ -15,7 +15,7 @@ module cmd_frontend (
   input  wire [15:0] lost_samples,
   input  wire [7:0]  rejected_windows_gray,
   output reg         status_valid,
-  output reg  [63:0] status_data,
+  output wire [63:0] status_data,
   input  wire        status_ready,
   input  wire        core_clk,
   input  wire        core_fifo_clear,
@@ -219,10 +219,15 @@ module cmd_frontend (
     end
   end
 
+  // The kind field is constant and is not registered.
+  reg [59:0] status_fields;
+
   always @(posedge clk) begin
     if (status_command) begin
-      status_data <= {4'hF, lock_fabric, core_in_reset, pll_reset, pll_enable, pll_div_word, lost_packets, lost_samples, rejected_reported};
+      status_fields <= {lock_fabric, core_in_reset, pll_reset, pll_enable, pll_div_word, lost_packets, lost_samples, rejected_reported};
     end
   end
+
+  assign status_data = {4'hF, status_fields};
 
 endmodule

@@ -19,6 +19,7 @@ module report_backend (
 
   wire        report_fifo_full;
   wire        report_fifo_valid;
+  wire [56:0] report_fifo_bits;
   wire [63:0] report_fifo_data;
 
   // Load the output register only when it is empty or its word is taken, so a
@@ -30,23 +31,26 @@ module report_backend (
   assign status_ready = take_status;
   assign rpt_fifo_ready = !report_fifo_full;
 
-  // cross the reports, held empty while the core is in reset
+  // Cross the reports, held empty while the core is in reset. The top two kind bits and the
+  // five spare flag bits are 0 in every report word, so they are not stored.
   async_fifo #(
-    .WIDTH(64),
+    .WIDTH(57),
     .ADDRESS_BITS(3)
   ) u_report_fifo (
     .write_clk(core_clk),
     .write_clear(core_fifo_clear),
     .write_enable(rpt_fifo_push),
-    .write_data(rpt_fifo_data),
+    .write_data({rpt_fifo_data[61:11], rpt_fifo_data[5:0]}),
     .write_full(report_fifo_full),
     .write_count(),
     .read_clk(clk),
     .read_clear(core_in_reset),
     .read_enable(take_report),
     .read_valid(report_fifo_valid),
-    .read_data(report_fifo_data)
+    .read_data(report_fifo_bits)
   );
+
+  assign report_fifo_data = {2'b00, report_fifo_bits[56:6], 5'd0, report_fifo_bits[5:0]};
 
   // load the output register
   always @(posedge clk) begin
