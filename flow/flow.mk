@@ -216,3 +216,8 @@ check-floorplan-selftest:
 .PHONY: flow-size-trial
 flow-size-trial:
 	VERILOG_TOP_PARAMS="NUM_HYP 6" $(MAKE) --no-print-directory flow-stream-synth FLOW_VARIANT=hyp6
+
+# Partition: the ORFS steps named in FLOW_STEPS, without their dependencies, to restart
+# from a stage whose inputs are already built (for example FLOW_STEPS='do-cts do-route')
+flow-stream-steps:
+	$(FLOW_ORFS_STREAM) $(FLOW_STEPS)

@@ -65,3 +65,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/lib/clock_prepare.tcl
 export POST_CTS_TCL = flow/lib/clock_finish.tcl
 export FLOW_CLOCK_MACRO_MASTERS = fakeram_256x64 fakeram_256x128
+# Port registers get a tree of their own (flow/lib/port_clock_tree.tcl): the stock tree
+# left the result registers 68 ps after the mean, against 44 ps allowed
+export FLOW_PORT_TREE_SKIP = clk scan_* test_mode
+export FLOW_PORT_TREE_TRUNK = BUFx24_ASAP7_75t_L

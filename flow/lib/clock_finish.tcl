@@ -82,6 +82,11 @@ if {[llength [get_ports -quiet scan_en]] > 0} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Give the port registers their own tree, delayed to the others' mean arrival
+if {[env_var_exists_and_non_empty FLOW_PORT_TREE_SKIP]} {
+  port_tree_attach
+}
+
 # Repair slew and capacitance, then setup and hold at both corners, then legalize the new
 # cells and join their supplies
 repair_design_helper

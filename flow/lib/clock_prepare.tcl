@@ -26,3 +26,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock_prepare: [llength $::flow_macro_clocks] macro clock pins taken off the tree"
+
+# Take the port registers off the clock; clock_finish.tcl gives them a tree of their own
+if {[env_var_exists_and_non_empty FLOW_PORT_TREE_SKIP]} {
+  source [file dirname [info script]]/port_clock_tree.tcl
+  port_tree_detach
+}
