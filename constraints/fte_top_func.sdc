@@ -56,7 +56,9 @@ set_output_delay {*}$fabric -min 0 [get_ports {cmd_ready rpt_valid rpt_data[*]}]
 # Nothing drives or reads the scan pins in this mode: scan_in is static and
 # scan_out follows the last flop of its chain. They are bounded by one core
 # period with no hold check, and scan_out keeps a nominal 100 ps outside.
-set_input_delay {*}$core 0 [get_ports scan_in[*]]
+# scan_in takes no reference pin, since the bound ignores clock latency and the
+# pin's latency would otherwise count against it.
+set_input_delay -clock core_clk 0 [get_ports scan_in[*]]
 set_output_delay {*}$core -max 100 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports scan_in[*]]

@@ -1,9 +1,11 @@
 # Top keep-outs
 
-# Keep the ring around the PLL free of cells: cut the rows there and block placement. Only the
-# PLL body gets a routing blockage, so the PLL's own nets can cross the ring.
+# Keep the ring around the PLL free of cells: cut the rows there and block placement. Block
+# routing over the PLL body, and in the ring on every layer but the horizontal ones of its
+# east side, where the PLL's own nets reach its pin face. No other net can then cross the ring.
 set pll_ring 10.0
 set routing_layers {M1 M2 M3 M4 M5 M6 M7}
+set pin_side_layers {M2 M4 M6}
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -47,6 +49,19 @@ foreach name $routing_layers {
   odb::dbObstruction_create $block [$tech findLayer $name] [$body xMin] [$body yMin] [$body xMax] [$body yMax]
 }
 puts "PLL body blocked on $routing_layers"
+
+# Block the ring's west, north and south sides on every layer, and its east side on all but
+# the pin face's horizontal layers
+foreach name $routing_layers {
+  set layer [$tech findLayer $name]
+  odb::dbObstruction_create $block $layer $ring_left $ring_bottom [$body xMin] $ring_top
+  odb::dbObstruction_create $block $layer [$body xMin] $ring_bottom $ring_right [$body yMin]
+  odb::dbObstruction_create $block $layer [$body xMin] [$body yMax] $ring_right $ring_top
+  if {$name ni $pin_side_layers} {
+    odb::dbObstruction_create $block $layer [$body xMax] [$body yMin] $ring_right [$body yMax]
+  }
+}
+puts "PLL ring blocked on $routing_layers, its east side open on $pin_side_layers"
 
 # Keep the core clock mux and the PLL clamp in a fence just east of the ring, beside the PLL pins
 set fence_width 8.64

@@ -88,6 +88,75 @@ for {set column 0} {$column < 4} {incr column} {
       $column $target [llength $pins] $kind $arrival $added]
   }
 }
+
+# Delay the fabric tree to the core registers' mean arrival in shift mode, where scan_clk
+# clocks both through their muxes and every crossing between the two is timed. The same
+# delay stands in the functional mode, where the fabric ports count from the fabric
+# registers' own mean.
+proc top_tree_registers {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[top_is_repeater $inst]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [top_pin_name $iterm]
+      }
+    }
+  }
+  return $pins
+}
+set fabric_mux [top_find_inst {^u_fabric_clk_mux[./]u_clock_select$}]
+set fabric_root [[$fabric_mux findITerm Y] getNet]
+set fabric_pins [top_tree_registers $fabric_root]
+set core_pins {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend core_pins {*}$::top_band_pins($column) {*}$::top_centre_pins($column)
+}
+set_case_analysis 1 [get_ports test_mode]
+unset_case_analysis [get_ports scan_clk]
+create_clock -name scan_probe -period 5000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+set target [top_mean_arrival $core_pins]
+set arrival [top_mean_arrival $fabric_pins]
+lassign [$fabric_mux getLocation] fabric_x fabric_y
+set micron [$block getDbUnitsPerMicron]
+set added 0
+set step 0.0
+while {$arrival < $target && ($added == 0 || $target - $arrival > $step / 2)} {
+  insert_buffer -buffer_cell $delay_cell -net [$fabric_root getName] \
+    -location [list [expr {double($fabric_x) / $micron}] [expr {double($fabric_y) / $micron - 1.08 * ($added + 1)}]] \
+    -buffer_name fabric_clk_delay${added}_ -net_name fabric_clk_delay${added}_
+  incr added
+  set previous $arrival
+  set arrival [top_mean_arrival $fabric_pins]
+  set step [expr {$arrival - $previous}]
+  if {$added > 60} {
+    error "clock_balance.tcl: the fabric tree is still [expr {$target - $arrival}] ps short after 60 buffers"
+  }
+}
+puts [format "clock_balance: shift mode, %d fabric registers at %.1f ps against the core registers' %.1f ps after %d delay buffers" \
+  [llength $fabric_pins] $arrival $target $added]
+delete_clock [get_clocks scan_probe]
+set_case_analysis 0 [get_ports scan_clk]
+set_case_analysis 0 [get_ports test_mode]
+
+# Delay both reset inputs by four buffers. In shift mode they count from the mean clock
+# arrival, and their release missed removal at the reset synchronizers by up to 61 ps.
+foreach port {core_rst_n fabric_rst_n} {
+  set net [[$block findBTerm $port] getNet]
+  lassign [[$block findBTerm $port] getFirstPinLocation] found port_x port_y
+  for {set stage 0} {$stage < 4} {incr stage} {
+    insert_buffer -buffer_cell $delay_cell -net [$net getName] \
+      -location [list [expr {double($port_x) / $micron - 4.0}] [expr {double($port_y) / $micron}]] \
+      -buffer_name ${port}_delay${stage}_ -net_name ${port}_delay${stage}_
+  }
+}
 log_cmd detailed_placement
 
 # Leave the scan enable free in the flow, so that it gets its buffer tree and the shift paths
@@ -98,7 +167,11 @@ unset_case_analysis [get_ports scan_en]
 # Repair slew and capacitance, then setup and hold at every corner, then legalize the new
 # cells and join their supplies
 log_cmd estimate_parasitics -placement
+# Free the test mode for the slew repair too: under case analysis its net to both clock muxes
+# and the PLL clamp went unbuffered across the band (1.4 ns of slew).
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 log_cmd estimate_parasitics -placement
 repair_timing_helper
 log_cmd detailed_placement

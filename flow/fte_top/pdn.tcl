@@ -43,13 +43,14 @@ set m9_offset [expr {$first_vss - $core_left}]
 set m9_spacing [expr {$strap_pitch / 2 - $strap_width}]
 
 # Build the core grid from the band's rails to the M8 and M9 mesh under the bumps. M6 and M7
-# cross the partitions and join their M5 supply pins.
+# cross the partitions and join their M5 supply pins. They run at a 2.7 um pitch, where the
+# signal wires need little of them: at 10.8 um each partition dropped 5% of the supply.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.5 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 2.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $m9_spacing -pitch $strap_pitch -offset 3.0 \
   -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $m9_spacing -pitch $strap_pitch -offset $m9_offset \
@@ -69,7 +70,8 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells fte_stream -
 add_pdn_connect -grid partition -layers {M5 M6}
 
 # Strap VDD_PLL and VSS over the PLL body on M9, in the core grid's slots: VDD_PLL where the core
-# has VDD and VSS where it has VSS. The core straps stop 1 um short of the PLL.
+# has VDD and VSS where it has VSS. The core straps stop 1 um short of the PLL, and
+# pll_supply.tcl cuts the core VDD out of the 10 um ring.
 set pll_left [expr {double([$body xMin]) / $micron}]
 set pll_offset [expr {$first_vss - $pll_left}]
 while {$pll_offset - $strap_width / 2 < 0} {

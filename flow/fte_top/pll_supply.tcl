@@ -79,3 +79,40 @@ foreach box $straps {
   $pin setPlacementStatus FIRM
 }
 puts "VDD_PLL: [llength $straps] M9 straps over the PLL body, made block pins"
+
+# Cut the core VDD grid out of the 10 um ring, where only the PLL's supply, the shared ground
+# and the PLL's own nets may run: drop its vias there and trim its straps to the ring's edge
+set ring [expr {round(10.0 * $micron)}]
+set ring_left [expr {[$body xMin] - $ring}]
+set ring_bottom [expr {[$body yMin] - $ring}]
+set ring_right [expr {[$body xMax] + $ring}]
+set ring_top [expr {[$body yMax] + $ring}]
+set cut_vias 0
+set cut_straps 0
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box xMax] <= $ring_left || [$box xMin] >= $ring_right || [$box yMax] <= $ring_bottom || [$box yMin] >= $ring_top} continue
+    if {[$box isVia]} {
+      odb::dbSBox_destroy $box
+      incr cut_vias
+      continue
+    }
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    set layer [$box getTechLayer]
+    set shape [$box getWireShapeType]
+    set pieces {}
+    if {$x1 < $ring_left} { lappend pieces [list $x1 $y1 $ring_left $y2] }
+    if {$x2 > $ring_right} { lappend pieces [list $ring_right $y1 $x2 $y2] }
+    set middle_left [expr {max($x1, $ring_left)}]
+    set middle_right [expr {min($x2, $ring_right)}]
+    if {$y1 < $ring_bottom} { lappend pieces [list $middle_left $y1 $middle_right $ring_bottom] }
+    if {$y2 > $ring_top} { lappend pieces [list $middle_left $ring_top $middle_right $y2] }
+    odb::dbSBox_destroy $box
+    foreach piece $pieces {
+      odb::dbSBox_create $swire $layer {*}$piece $shape
+    }
+    incr cut_straps
+  }
+}
+puts "VDD: $cut_straps straps trimmed and $cut_vias vias removed in the PLL ring"
+

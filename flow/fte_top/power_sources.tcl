@@ -29,9 +29,11 @@ foreach net_name {VDD VSS VDD_PLL} {
   }
 }
 
-# Put one feed point on every strap of the bump's net that runs under its pad, at the pad
-# centre or, where the strap ends inside the pad, 0.5 um short of its end
+# Put feed points every 3.2 um along each strap of the bump's net that runs under its pad,
+# as the pad's contact covers the strap, keeping 0.5 um from a strap end. A single point at
+# the pad centre crowds the bump's current into one strap square of the thin M9.
 set half [expr {$bump_pad / 2}]
+set point_step 3.2
 foreach net_name {VDD VSS VDD_PLL} {
   set points($net_name) {}
   set count($net_name) 0
@@ -46,10 +48,13 @@ foreach bump [top_bumps] {
     if {$y2 < $y - $half + 0.5 || $y1 > $y + $half - 0.5} continue
     set point_x [expr {($x1 + $x2) / 2}]
     if {$point_x in $seen} continue
-    set point_y [expr {min(max($y, $y1 + 0.5), $y2 - 0.5)}]
-    lappend points($net_name) [format {["M9", %.3f, %.3f]} $point_x $point_y]
+    for {set step -2} {$step <= 2} {incr step} {
+      set point_y [expr {$y + $step * $point_step}]
+      if {$point_y < $y1 + 0.5 || $point_y > $y2 - 0.5} continue
+      lappend points($net_name) [format {["M9", %.3f, %.3f]} $point_x $point_y]
+      incr found
+    }
     lappend seen $point_x
-    incr found
   }
   if {$found == 0} {
     error "power_sources.tcl: bump $name ($net_name) at $x $y has no $net_name strap under its pad"

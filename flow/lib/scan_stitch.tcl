@@ -420,6 +420,30 @@ for {set rank 0} {$rank < $chain_count} {incr rank} {
     error "scan_stitch.tcl: chain $chain of $level has nothing to stitch"
   }
 
+  # End on the flops nearest the scan output, so that no partition pin drives the port
+  # across the die
+  if {[llength [lindex $segment_groups $rank]] > 0} {
+    lassign [scan_pin_xy $out_port] out_x out_y
+    set best -1
+    set best_distance 0
+    for {set index 0} {$index < [llength $elements]} {incr index} {
+      lassign [lindex $elements $index] kind item
+      if {$kind ne "unit"} continue
+      set members [dict get $unit_flops $item]
+      if {[string match *first_stage* [lindex $members end]]} continue
+      lassign [[lindex [dict get $flops [lindex $members end]] 0] getLocation] x y
+      set distance [expr {abs($x - $out_x) + abs($y - $out_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    if {$best >= 0} {
+      set tail [lindex $elements $best]
+      set elements [concat [lreplace $elements $best $best] [list $tail]]
+    }
+  }
+
   # Buffer the scan input
   lassign [scan_pin_xy $in_port] x y
   set buffer [odb::dbInst_create $block $scan_buffer_master "scan_in_buffer_$chain"]
@@ -510,7 +534,7 @@ for {set rank 0} {$rank < $chain_count} {incr rank} {
   }
 
   # Never end on a synchronizer's first stage
-  if {[llength $segment_names] == 0 && [string match *first_stage* $last_flop]} {
+  if {[lindex $elements end 0] eq "unit" && [string match *first_stage* $last_flop]} {
     error "scan_stitch.tcl: chain $chain ends on synchronizer stage $last_flop"
   }
 
