@@ -90,3 +90,13 @@ signoff-stream:
 
 signoff-top:
 	$(SIGNOFF) run signoff/fte_top.toml --record -j $(JOBS) --out build/signoff/fte_top
+
+# Layout picture for the README, from the routed top
+PICTURE_ODB ?= build/flow/results/asap7/fte_top/$(FLOW_VARIANT)/6_final.odb
+PICTURE_PNG ?= doc/figures/fte_top_routed.png
+.PHONY: picture
+picture:
+	mkdir -p build/picture
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_TXT=build/picture/layout.txt \
+	  openroad -no_init -no_splash -exit doc/figures/dump_layout.tcl
+	$(PYTHON_EXE) doc/figures/layout_picture.py build/picture/layout.txt $(PICTURE_PNG) 1000

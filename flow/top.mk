@@ -75,3 +75,8 @@ handoff-top: flow-top-final
 	cp $(FLOW_TOP_RESULTS)/fte_top.lef $(FLOW_TOP_RESULTS)/fte_top_ss.lib $(FLOW_TOP_RESULTS)/fte_top_tt.lib \
 	  $(FLOW_TOP_RESULTS)/fte_top_ff.lib $(FLOW_HANDOFF_TOP)/
 	@echo "handoff-top: views in $(FLOW_HANDOFF_TOP)"
+
+# Top: the ORFS steps named in FLOW_STEPS, without their dependencies, for example
+# FLOW_STEPS=do-gds to merge the GDS again once the partition's GDS has changed
+flow-top-steps:
+	$(FLOW_ORFS_TOP_LATE) $(FLOW_STEPS)

@@ -108,3 +108,23 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - 0 (router)
      - \-
      - :doc:`2026-12-22-top-final`
+   * - 2026-12-22 top sign-off, first full
+     - fte_top
+     - full sign-off run on the routed top of 5a04d47
+     - -185.8 (scan ports)
+     - \-
+     - -17.7 (FF), -276.3 (shift, SS)
+     - 0
+     - 0 (DRC deck, 549 windows)
+     - \-
+     - :doc:`2026-12-22-top-signoff-first`
+   * - 2026-12-22 stream port tree A
+     - fte_stream
+     - GDS, sign-off run
+     - +69.3
+     - 0
+     - -2.7 (FF)
+     - 0
+     - 0
+     - \-
+     - :doc:`2026-12-22-stream-port-tree`

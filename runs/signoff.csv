@@ -3,15 +3,15 @@ fte_stream,bench_offset_cycles,1.002
 fte_stream,bench_one_slot_cycles,382
 fte_stream,bench_report_cycles,5295
 fte_stream,bench_search_cycles,766
-fte_stream,cell_area_um2,9916.41
+fte_stream,cell_area_um2,9997.1
 fte_stream,core_area_um2,27013.1
 fte_stream,die_area_um2,28464.6
 fte_stream,excepted_endpoints,0
 fte_stream,exceptions,4
-fte_stream,hold_slack_ns,0.004479
+fte_stream,hold_slack_ns,-0.002711
 fte_stream,period_ns,0.8889
-fte_stream,power_mw,43.5884
-fte_stream,setup_slack_ns,0.057942
+fte_stream,power_mw,43.7989
+fte_stream,setup_slack_ns,0.069297
 fte_stream,synth_cells,57400
 fte_stream,timed_endpoints,44586
-fte_stream,wire_length_um,353322
+fte_stream,wire_length_um,354969

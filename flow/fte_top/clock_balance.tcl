@@ -99,12 +99,16 @@ proc top_tree_registers {net} {
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[top_is_repeater $inst]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
         lappend pins [top_pin_name $iterm]
       }
     }
@@ -114,6 +118,9 @@ proc top_tree_registers {net} {
 set fabric_mux [top_find_inst {^u_fabric_clk_mux[./]u_clock_select$}]
 set fabric_root [[$fabric_mux findITerm Y] getNet]
 set fabric_pins [top_tree_registers $fabric_root]
+if {[llength $fabric_pins] == 0} {
+  error "clock_balance.tcl: no register under [$fabric_root getName]"
+}
 set core_pins {}
 for {set column 0} {$column < 4} {incr column} {
   lappend core_pins {*}$::top_band_pins($column) {*}$::top_centre_pins($column)

@@ -67,8 +67,10 @@ export PRE_CTS_TCL = flow/fte_top/clock_tree.tcl
 export POST_CTS_TCL = flow/fte_top/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Routed hold at FF came out up to 28 ps worse than the flow's estimate on paths between band
-# registers, and routed slew up to 13% over the limit on long nets
-export HOLD_SLACK_MARGIN ?= 30
+# registers, and routed slew up to 13% over the limit on long nets. A hold margin of 30 ps ran
+# repair out of buffers (RSZ-0060 after 7,635) on the shift paths into SI, so the rest is left
+# to the routed ECO.
+export HOLD_SLACK_MARGIN ?= 15
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 

@@ -64,7 +64,7 @@ foreach bump [top_bumps] {
 
 # Write the entries of the power table
 set handle [open $::env(FLOW_SOURCES_OUT) w]
-puts $handle "# Feed points of the bump map in flow/fte_top/bumps.tcl ($bump_pitch um pitch, $bump_pad um pads)"
+puts $handle "# Feed points of the bump map in flow/fte_top/bumps.tcl ($bump_pitch um pitch, $bump_pad um pads),\n# written by flow/fte_top/power_sources.tcl (make top-power-sources) from the routed grid"
 foreach net_name {VDD VSS VDD_PLL} {
   puts $handle "sources.$net_name = \["
   puts $handle "  [join $points($net_name) ",\n  "],"
