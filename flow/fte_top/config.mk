@@ -74,8 +74,11 @@ export HOLD_SLACK_MARGIN ?= 15
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
-# Routing: signals on M2 to M7, with M1 for pin access only
+# Routing: signals on M2 to M7, with M1 for pin access only. The core grid's M5 is cleared at
+# the partitions' edges before detailed routing, and the router stops after 20 passes.
 export PRE_GLOBAL_ROUTE_TCL = flow/fte_top/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/fte_top/route_prepare.tcl
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Final: M8 and M9 resistance for the flow's own drop analysis, and the partitions' GDS
 export PRE_FINAL_REPORT_TCL = flow/fte_top/final_report.tcl
