@@ -55,7 +55,12 @@ over. The six delay buffers stacked at one spot made the block's worst drop.
      - pass
      - pass
 
-Run B (variant v3) counts the chains' end registers as port registers, aims the tree
-20 ps ahead of the mean, builds the delay chain of BUFx4 cells 5 um apart, and raises
-the slew margin to 30%. A hold margin of 20 ps there ran repair out of buffers
-(RSZ-0060 after 12,492 hold buffers), so the margin stays at 15 ps.
+Run B (variant v3) counted the chains' end registers as port registers (228, as the
+sign-off counts them), aimed the tree 20 ps ahead of the mean, built the delay chain of
+BUFx4 cells 5 um apart, and raised the slew margin to 30%. A hold margin of 20 ps there
+ran repair out of buffers (RSZ-0060 after 12,492 hold buffers); with 15 ps the tree stage
+ended with the port registers 1 to 27 ps ahead of the mean and 9,441 hold buffers, and
+global routing had no overflow. Its detailed routing was stopped in its second pass
+together with the top's (see runs/2026-12-22-top-route-2.rst), so run B has no routed
+result, and the flow keeps run A's settings. Run B's settings are the next step for the
+open port skew, slew, hold and drop items of the partition.

@@ -53,10 +53,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Routed hold came out up to 14 ps worse than the global-route estimate on paths with large
-# clock skew. A 20 ps margin ran repair out of buffers (RSZ-0060 after 12,492) on the shift
-# paths into SI. With a 20% slew margin 31 pins on long wires missed the limit at SS.
+# clock skew, and routed slew up to 5% over the estimate on long flop outputs
 export HOLD_SLACK_MARGIN = 15
-export SLEW_MARGIN = 30
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
 # Clock tree: the ORFS repair is skipped, because the port budgets only hold once the SDC
@@ -67,10 +66,6 @@ export PRE_CTS_TCL = flow/lib/clock_prepare.tcl
 export POST_CTS_TCL = flow/lib/clock_finish.tcl
 export FLOW_CLOCK_MACRO_MASTERS = fakeram_256x64 fakeram_256x128
 # Port registers get a tree of their own (flow/lib/port_clock_tree.tcl): the stock tree
-# left the result registers 68 ps after the mean, against 44 ps allowed. The registers at the
-# chains' ends count as port registers too. Routed at the slow corner, a tree aimed at the mean
-# came out up to 30 ps late, so it is aimed 20 ps early.
-export FLOW_PORT_TREE_SKIP = clk scan_en test_mode
+# left the result registers 68 ps after the mean, against 44 ps allowed
+export FLOW_PORT_TREE_SKIP = clk scan_* test_mode
 export FLOW_PORT_TREE_TRUNK = BUFx24_ASAP7_75t_L
-export FLOW_PORT_TREE_ADVANCE = 20
-export FLOW_PORT_TREE_DELAY = BUFx4_ASAP7_75t_L

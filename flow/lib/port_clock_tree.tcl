@@ -196,23 +196,17 @@ proc port_tree_attach {} {
       lappend others [$inst getName]
     }
   }
-  # Aim the port registers' mean ahead of the others' by FLOW_PORT_TREE_ADVANCE ps: the
-  # routed trunk and branches came out later than this estimate at the slow corner
-  set target [expr {[port_tree_mean $others] - [env_var_or_empty FLOW_PORT_TREE_ADVANCE]}]
+  set target [port_tree_mean $others]
 
-  # Add buffers ahead of the root until the port registers' mean reaches the target. They
-  # step 5 um apart on both sides of the trunk: stacked strong buffers made the block's worst
-  # drop.
-  set delay_master [[ord::get_db] findMaster $::env(FLOW_PORT_TREE_DELAY)]
-  set step [expr {5 * [$block getDbUnitsPerMicron]}]
+  # Add buffers ahead of the root until the port registers' mean reaches the target
   set stages 0
   set port_mean [port_tree_mean $::port_tree_registers]
   puts [format "port_clock_tree: others' mean %.1f ps, port registers' mean %.1f ps" $target $port_mean]
   while {$port_mean < $target} {
     set input [$buffer findITerm A]
-    set delay [odb::dbInst_create $block $delay_master clkbuf_port_delay_$stages]
+    set delay [odb::dbInst_create $block $master clkbuf_port_delay_$stages]
     $delay setSourceType TIMING
-    $delay setLocation [expr {$x + ($stages / 2 + 1) * $step * ($stages % 2 ? -1 : 1)}] $y
+    $delay setLocation $x $y
     $delay setPlacementStatus PLACED
     set delayed [odb::dbNet_create $block clk_port_delay_$stages]
     $delayed setSigType CLOCK
