@@ -49,7 +49,7 @@ FLOW_TOP_FLOORPLAN_SCRIPTS = flow/fte_top/floorplan.tcl flow/fte_top/pins.tcl fl
 FLOW_TOP_MACRO_SCRIPTS = flow/fte_top/macros.tcl flow/fte_top/blockages.tcl
 
 .PHONY: flow-stream-synth flow-stream-floorplan flow-stream-gp flow-stream-place flow-stream-timing \
-	flow-stream-cts flow-stream-route flow-stream-final flow-stream-final-timing handoff-stream \
+	flow-stream-cts flow-stream-route flow-stream-final flow-stream-final-timing handoff-stream handoff-stream-views \
 	flow-stream-abstract flow-stream-early flow-ci flow-ci-checks flow-top-synth flow-top-floorplan flow-top-place \
 	flow-top-timing flow-top-early check-floorplan check-floorplan-selftest
 
@@ -116,6 +116,9 @@ flow-stream-abstract:
 FLOW_STREAM_HANDOFF = build/handoff/fte_stream
 handoff-stream: flow-stream-final
 	$(MAKE) --no-print-directory flow-stream-abstract
+	$(MAKE) --no-print-directory handoff-stream-views
+
+handoff-stream-views:
 	rm -rf $(FLOW_STREAM_HANDOFF)
 	mkdir -p $(FLOW_STREAM_HANDOFF)
 	cp $(FLOW_STREAM_RESULTS)/6_final.gds $(FLOW_STREAM_HANDOFF)/fte_stream.gds

@@ -8,7 +8,7 @@ FLOW_TOP_CTS_SCRIPTS = flow/fte_top/clock_tree.tcl flow/fte_top/clock_balance.tc
 FLOW_TOP_GRT_SCRIPTS = flow/fte_top/global_route.tcl
 FLOW_HANDOFF_TOP = build/handoff/fte_top
 
-.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final handoff-top flow-top-clock-report \
+.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final handoff-top handoff-top-views flow-top-clock-report \
 	flow-top-route-timing top-power-sources
 
 # Top: clock trees, balance against the partitions' latency, timing repair at both corners
@@ -62,6 +62,9 @@ top-power-sources:
 # Hand-off views: GDS, netlist, SPEF, SDC, and the LEF and Liberty of each corner from the
 # routed database, one session a corner
 handoff-top: flow-top-final
+	$(MAKE) --no-print-directory handoff-top-views
+
+handoff-top-views:
 	mkdir -p $(FLOW_HANDOFF_TOP)
 	cp $(FLOW_TOP_RESULTS)/6_final.gds $(FLOW_HANDOFF_TOP)/fte_top.gds
 	cp $(FLOW_TOP_RESULTS)/6_final.v $(FLOW_HANDOFF_TOP)/fte_top.v

@@ -128,3 +128,13 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - 0
      - \-
      - :doc:`2026-12-22-stream-port-tree`
+   * - 2026-12-22 top second layout
+     - fte_top
+     - GDS, full sign-off run
+     - -121.3 (lock-up latch to partition scan_in)
+     - \-
+     - -4.5 (FF), -99.1 (shift, SS)
+     - 0
+     - 0 (router and DRC deck)
+     - \-
+     - :doc:`2026-12-22-top-route-2`, :doc:`2026-12-22-top-signoff-second`

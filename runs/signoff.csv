@@ -15,3 +15,20 @@ fte_stream,setup_slack_ns,0.069297
 fte_stream,synth_cells,57400
 fte_stream,timed_endpoints,44586
 fte_stream,wire_length_um,354969
+fte_top,bench_offset_cycles,1.008
+fte_top,bench_one_slot_cycles,385
+fte_top,bench_report_cycles,5301
+fte_top,bench_search_cycles,772
+fte_top,cell_area_um2,5556.2
+fte_top,core_area_um2,269448
+fte_top,die_area_um2,274005
+fte_top,excepted_endpoints,942
+fte_top,exceptions,20
+fte_top,hold_slack_ns,-0.09911
+fte_top,max_delays_ns,2.8889
+fte_top,period_ns,2
+fte_top,power_mw,369.905
+fte_top,setup_slack_ns,-0.121325
+fte_top,synth_cells,33208
+fte_top,timed_endpoints,27210
+fte_top,wire_length_um,373272

@@ -170,9 +170,10 @@ proc net_shapes {net routing command} {
       while {[$iterator getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
         if {[$shape isVia]} {
-          foreach box [$shape getViaBoxes] {
-            {*}$command [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]
-          }
+          # Judge a via by its outline, on the lower of its layers
+          set via [$shape getTechVia]
+          set via_layer [expr {$via eq "NULL" ? "via" : [[$via getBottomLayer] getName]}]
+          {*}$command [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $via_layer
         } else {
           {*}$command [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [[$shape getTechLayer] getName]
         }
