@@ -33,3 +33,9 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram_256x64 = 1.2
+
+# outline at RTL freeze: 1.3:1 portrait at 56% starting utilization of the frozen netlist
+# with its five SRAMs, 148.07 x 192.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 28500

@@ -102,3 +102,9 @@ macro_mw.fte_pll = 3.5
 [[goal]]
 figure = "bench_offset_cycles"
 max = 1.05
+
+# outline at RTL freeze: two rows of four partitions at their frozen outline, channels of at
+# most 8 um and the band that the PLL's ring sets, 609.88 x 449.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 274100

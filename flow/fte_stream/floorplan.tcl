@@ -1,20 +1,18 @@
-# Stream partition core size
+# Stream partition outline
 
-# Size the core from the netlist before initialize_floorplan reads DIE_AREA and CORE_AREA.
-# Every DFFHQN flop is counted at the size of the scan flop that replaces it after the floorplan.
-set utilization 0.56
-set aspect_ratio 1.3
+# The outline is fixed at RTL freeze: a 1.3:1 portrait core at 56% starting utilization of the
+# frozen netlist with its five SRAMs, every DFFHQN flop counted at the size of the scan flop that
+# replaces it after the floorplan. The core is 2,662 sites wide and 87 times 2.16 um tall, so that
+# macros flush with its north edge stay on M4 tracks. A closure change cannot grow it.
 set margin 2.16
-set row_height 0.27
-set site_width 0.054
-
-# Keep the core a multiple of 2.16 um tall, so that macros flush with its north edge stay on M4 tracks
-set height_step 2.16
+set width 143.748
+set height 187.92
+set scan_master_name SDFHx1_ASAP7_75t_L
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set scan_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set scan_master [$db findMaster $scan_master_name]
 set scan_area [expr {double([$scan_master getWidth]) * [$scan_master getHeight]}]
 
 # Sum cell and macro area
@@ -34,11 +32,6 @@ foreach inst [$block getInsts] {
 set cell_area [expr {$cell_area / $micron / $micron}]
 set macro_area [expr {$macro_area / $micron / $micron}]
 
-# Derive a portrait core at the target utilization
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {sqrt($core_area / $aspect_ratio)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($width * $aspect_ratio / $height_step) * $height_step}]
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 

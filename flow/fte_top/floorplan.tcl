@@ -1,9 +1,13 @@
 # Top die size
 
-# Derive the die from the partition's abstract: two rows of four columns with narrow channels
-# between the columns and the band between the rows. Partition origins stay on a 0.432 um grid
-# in x and a 2.16 um grid in y, so that their tracks and rows line up with the top's, mirrored
-# copies included. The outer partitions are flush with the core edges.
+# Place two rows of four partitions with narrow channels between the columns and the band
+# between the rows. Partition origins stay on a 0.432 um grid in x and a 2.16 um grid in y, so
+# that their tracks and rows line up with the top's, mirrored copies included. The outer
+# partitions are flush with the core edges. The die is fixed at RTL freeze (609.876 x 449.28 um,
+# from the partition's frozen outline, channels of at most 8 um and the band that the PLL's ring
+# sets), and a partition that no longer fits it stops the floorplan.
+set die_width_fixed 609.876
+set die_height_fixed 449.28
 set die_width_target 535.0
 set channel_max 8.0
 set channel_min 4.32
@@ -45,6 +49,10 @@ set south_y [snap_up $margin $y_step]
 set north_y [snap_up [expr {$south_y + $partition_height + $band_target}] $y_step]
 set die_height [expr {$north_y + $partition_height + $margin}]
 
+if {abs($die_width - $die_width_fixed) > 0.001 || abs($die_height - $die_height_fixed) > 0.001} {
+  error [format "floorplan.tcl: the partitions need a %.3f x %.3f um die, against the fixed %.3f x %.3f um" \
+    $die_width $die_height $die_width_fixed $die_height_fixed]
+}
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
