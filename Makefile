@@ -44,6 +44,8 @@ coverage:
 -include flow/top.mk
 -include tests/scan/scan.mk
 -include tests/checks/checks.mk
+-include flow/handoff.mk
+-include doc/figures/pictures.mk
 
 # CI: the partition through global placement in a variant of its own, its
 # abstract from that database, and the top's synthesis against it
@@ -76,20 +78,31 @@ fourstate:
 fourstate-selftest:
 	tests/fourstate/selftest.sh
 
-# Full build and sign-off: every level from a clean checkout to GDS, the sign-off
-# command at both levels in every mode, and the project's own scripts. Every step
-# runs whatever the one before gave, and the summary names the failures.
-SIGNOFF_STEPS ?= flow-stream-final handoff-stream signoff-stream flow-top-final handoff-top \
-	signoff-top scan-sim-stream scan-sim-top checks
+# Full build and sign-off: every level from a clean checkout to GDS, the routed-database ECO of
+# each level, the sign-off command at both levels in every mode on the ECO results, the hand-off
+# views and the project's own scripts. The top is built against the partition's routed views and
+# finished against its ECO views. Every step runs whatever the one before gave, and the summary
+# names the failures.
+SIGNOFF_STEPS ?= flow-stream-final flow-stream-abstract flow-stream-eco-steps flow-stream-eco-views signoff-stream \
+	flow-top-final flow-top-eco-steps signoff-top handoff signoff-scan-sim signoff-checks
 signoff:
 	tests/run_ci.sh $(SIGNOFF_STEPS)
 
-.PHONY: signoff-stream signoff-top
+.PHONY: signoff-stream signoff-top flow-stream-eco-views signoff-scan-sim signoff-checks
 signoff-stream:
-	$(SIGNOFF) run signoff/fte_stream.toml --record -j $(JOBS) --out build/signoff/fte_stream
+	$(SIGNOFF) run signoff/fte_stream.toml -D variant=$(FLOW_ECO_VARIANT) --record -j $(JOBS) --out build/signoff/fte_stream
 
 signoff-top:
-	$(SIGNOFF) run signoff/fte_top.toml --record -j $(JOBS) --out build/signoff/fte_top
+	$(SIGNOFF) run signoff/fte_top.toml -D variant=$(FLOW_ECO_VARIANT) --record -j $(JOBS) --out build/signoff/fte_top
+
+flow-stream-eco-views:
+	$(MAKE) --no-print-directory flow-stream-abstract FLOW_VARIANT=$(FLOW_ECO_VARIANT)
+
+signoff-scan-sim:
+	$(MAKE) --no-print-directory scan-sim-stream scan-sim-top FLOW_VARIANT=$(FLOW_ECO_VARIANT)
+
+signoff-checks:
+	$(MAKE) --no-print-directory checks FLOW_VARIANT=$(FLOW_ECO_VARIANT)
 
 # Layout picture for the README, from the routed top
 PICTURE_ODB ?= build/flow/results/asap7/fte_top/$(FLOW_VARIANT)/6_final.odb

@@ -24,22 +24,26 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FL
 FLOW_ORFS_STREAM = $(FLOW_ORFS) DESIGN_CONFIG=flow/fte_stream/config.mk SDC_FILE=$(FLOW_STREAM_SDC) \
 	FLOW_BLOCK_SDC=$(FLOW_STREAM_SDC) $(FLOW_STREAM_ARGS)
 FLOW_ORFS_TOP = $(FLOW_ORFS) DESIGN_CONFIG=flow/fte_top/config.mk SDC_FILE=$(FLOW_TOP_SDC) \
-	FLOW_STREAM_VIEWS=$(FLOW_STREAM_RESULTS) $(FLOW_TOP_ARGS)
+	FLOW_STREAM_VIEWS=$(FLOW_STREAM_VIEWS_DIR) $(FLOW_TOP_ARGS)
 
 FLOW_STREAM_RESULTS = $(FLOW_WORK)/results/asap7/fte_stream/$(FLOW_VARIANT)
+# The top reads the partition's views from the same variant, except in its ECO
+FLOW_STREAM_VIEWS_DIR ?= $(FLOW_STREAM_RESULTS)
 FLOW_STREAM_LOGS = $(FLOW_WORK)/logs/asap7/fte_stream/$(FLOW_VARIANT)
 FLOW_STREAM_REPORTS = $(FLOW_WORK)/reports/asap7/fte_stream/$(FLOW_VARIANT)
 FLOW_TOP_RESULTS = $(FLOW_WORK)/results/asap7/fte_top/$(FLOW_VARIANT)
 FLOW_TOP_LOGS = $(FLOW_WORK)/logs/asap7/fte_top/$(FLOW_VARIANT)
 FLOW_TOP_REPORTS = $(FLOW_WORK)/reports/asap7/fte_top/$(FLOW_VARIANT)
 
-# Remove a stage's database when one of its scripts is newer, so ORFS restarts from that stage
+# Remove a stage's database when its scripts' content differs from the content it was built
+# with, so that ORFS restarts from that stage. The checksums are kept beside the database, and a
+# database without them is built again.
 define flow_restart
-	@for script in $(2); do \
-	  if [ -e $(1) ] && [ $$script -nt $(1) ]; then \
-	    echo "$$script changed: restarting from $(notdir $(1))"; rm -f $(1); break; \
-	  fi; \
-	done
+	@stamp=$(1).scripts; sums=$$(sha256sum $(2)); \
+	if [ -e $(1) ] && { [ ! -e $$stamp ] || [ "$$(cat $$stamp)" != "$$sums" ]; }; then \
+	  echo "$(2): content changed: restarting from $(notdir $(1))"; rm -f $(1); \
+	fi; \
+	mkdir -p $(dir $(1)); echo "$$sums" > $$stamp
 endef
 
 FLOW_STREAM_FLOORPLAN_SCRIPTS = flow/fte_stream/floorplan.tcl flow/fte_stream/pins.tcl flow/lib/scan_swap.tcl
@@ -49,7 +53,7 @@ FLOW_TOP_FLOORPLAN_SCRIPTS = flow/fte_top/floorplan.tcl flow/fte_top/pins.tcl fl
 FLOW_TOP_MACRO_SCRIPTS = flow/fte_top/macros.tcl flow/fte_top/blockages.tcl
 
 .PHONY: flow-stream-synth flow-stream-floorplan flow-stream-gp flow-stream-place flow-stream-timing \
-	flow-stream-cts flow-stream-route flow-stream-final flow-stream-final-timing handoff-stream handoff-stream-views \
+	flow-stream-cts flow-stream-route flow-stream-final flow-stream-final-timing handoff-stream \
 	flow-stream-abstract flow-stream-early flow-ci flow-ci-checks flow-top-synth flow-top-floorplan flow-top-place \
 	flow-top-timing flow-top-early check-floorplan check-floorplan-selftest
 
@@ -112,24 +116,10 @@ flow-stream-abstract:
 	    FLOW_ABSTRACT_SPEF=$(FLOW_STREAM_ABSTRACT_SPEF) FLOW_ABSTRACT_SDC=$(FLOW_STREAM_SDC) || exit 1; \
 	done
 
-# Partition: hand-off views for the top, all from the final database
-FLOW_STREAM_HANDOFF = build/handoff/fte_stream
+# Partition: final database and its abstract for the top. The hand-off views are collected
+# by make handoff once sign-off has run (flow/handoff.mk).
 handoff-stream: flow-stream-final
 	$(MAKE) --no-print-directory flow-stream-abstract
-	$(MAKE) --no-print-directory handoff-stream-views
-
-handoff-stream-views:
-	rm -rf $(FLOW_STREAM_HANDOFF)
-	mkdir -p $(FLOW_STREAM_HANDOFF)
-	cp $(FLOW_STREAM_RESULTS)/6_final.gds $(FLOW_STREAM_HANDOFF)/fte_stream.gds
-	cp $(FLOW_STREAM_RESULTS)/6_final.v $(FLOW_STREAM_HANDOFF)/fte_stream.v
-	cp $(FLOW_STREAM_RESULTS)/6_final.spef $(FLOW_STREAM_HANDOFF)/fte_stream.spef
-	cp $(FLOW_STREAM_RESULTS)/fte_stream.lef $(FLOW_STREAM_HANDOFF)/fte_stream.lef
-	for corner in ss tt ff; do \
-	  cp $(FLOW_STREAM_RESULTS)/fte_stream_$$corner.lib $(FLOW_STREAM_HANDOFF)/ || exit 1; \
-	done
-	cp constraints/fte_stream_func.sdc constraints/fte_stream_shift.sdc $(FLOW_STREAM_HANDOFF)/
-	ls -l $(FLOW_STREAM_HANDOFF)
 
 # Partition: the globally placed database that 'signoff run --early' reads
 flow-stream-early: flow-stream-gp
@@ -224,3 +214,27 @@ flow-size-trial:
 # from a stage whose inputs are already built (for example FLOW_STEPS='do-cts do-route')
 flow-stream-steps:
 	$(FLOW_ORFS_STREAM) $(FLOW_STEPS)
+
+# Partition: ECO on the routed database (hold, slew and the port tree's delay chain), finished
+# in a variant of its own that sign-off reads
+FLOW_ECO_VARIANT = $(FLOW_VARIANT)-eco
+FLOW_ECO_HOLD_MARGIN ?= 10
+FLOW_STREAM_ECO_RESULTS = $(FLOW_WORK)/results/asap7/fte_stream/$(FLOW_ECO_VARIANT)
+.PHONY: flow-stream-eco flow-stream-eco-steps
+flow-stream-eco: flow-stream-final
+	$(MAKE) --no-print-directory flow-stream-eco-steps
+
+flow-stream-eco-steps:
+	@test -e $(FLOW_STREAM_RESULTS)/6_final.odb || { echo "flow-stream-eco: no $(FLOW_STREAM_RESULTS)/6_final.odb"; exit 1; }
+	rm -rf $(FLOW_STREAM_ECO_RESULTS)
+	mkdir -p $(FLOW_STREAM_ECO_RESULTS)
+	$(FLOW_ORFS_STREAM) run RUN_SCRIPT=flow/fte_stream/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_LIB=$(CURDIR)/flow/lib \
+	  FLOW_ECO_ODB=$(FLOW_STREAM_RESULTS)/6_final.odb FLOW_ECO_SPEF=$(FLOW_STREAM_RESULTS)/6_final.spef \
+	  FLOW_ECO_SDC=$(FLOW_STREAM_SDC) FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
+	  FLOW_ECO_OUT=$(abspath $(FLOW_STREAM_ECO_RESULTS))/6_1_fill.odb
+	cp $(FLOW_STREAM_RESULTS)/6_final.sdc $(FLOW_STREAM_ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_STREAM_RESULTS)/5_route.sdc $(FLOW_STREAM_ECO_RESULTS)/5_route.sdc
+	cp -p $(FLOW_STREAM_RESULTS)/1_synth.v $(FLOW_STREAM_ECO_RESULTS)/1_synth.v
+	$(MAKE) --no-print-directory flow-stream-steps FLOW_VARIANT=$(FLOW_ECO_VARIANT) \
+	  FLOW_STEPS='do-6_report do-6_final.sdc do-gds'
+	$(MAKE) --no-print-directory flow-stream-final-timing FLOW_VARIANT=$(FLOW_ECO_VARIANT)

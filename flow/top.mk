@@ -6,9 +6,8 @@ FLOW_TOP_CORNERS = WC BC
 FLOW_ORFS_TOP_LATE = $(FLOW_ORFS_TOP) CORNERS='$(FLOW_TOP_CORNERS)' FLOW_TOP_BLOCK_SDC=$(FLOW_TOP_SDC)
 FLOW_TOP_CTS_SCRIPTS = flow/fte_top/clock_tree.tcl flow/fte_top/clock_balance.tcl
 FLOW_TOP_GRT_SCRIPTS = flow/fte_top/global_route.tcl
-FLOW_HANDOFF_TOP = build/handoff/fte_top
 
-.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final handoff-top handoff-top-views flow-top-clock-report \
+.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final handoff-top flow-top-clock-report \
 	flow-top-route-timing top-power-sources
 
 # Top: clock trees, balance against the partitions' latency, timing repair at both corners
@@ -48,10 +47,11 @@ flow-top-clock-report:
 	done
 
 # Routed timing at both corners, each corner annotated from the extracted parasitics
+FLOW_TOP_TIMING_STEM ?= timing_final
 flow-top-route-timing:
-	$(FLOW_ORFS_TOP_LATE) run RUN_SCRIPT=flow/lib/route_timing.tcl RUN_LOG_NAME_STEM=timing_final \
+	$(FLOW_ORFS_TOP_LATE) run RUN_SCRIPT=flow/lib/route_timing.tcl RUN_LOG_NAME_STEM=$(FLOW_TOP_TIMING_STEM) \
 	  FLOW_TIMING_ODB=$(FLOW_TOP_RESULTS)/6_final.odb FLOW_TIMING_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef \
-	  FLOW_TIMING_SDC=$(FLOW_TOP_SDC) FLOW_TIMING_OUT=$(FLOW_TOP_REPORTS)/timing_final
+	  FLOW_TIMING_SDC=$(FLOW_TOP_SDC) FLOW_TIMING_OUT=$(FLOW_TOP_REPORTS)/$(FLOW_TOP_TIMING_STEM)
 
 # Power sources of the bump map for the sign-off IR check, from the grid of a stage's database
 FLOW_SOURCES_STAGE ?= 6_final
@@ -59,27 +59,43 @@ top-power-sources:
 	$(FLOW_ORFS_TOP) run RUN_SCRIPT=flow/fte_top/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
 	  FLOW_SOURCES_ODB=$(FLOW_TOP_RESULTS)/$(FLOW_SOURCES_STAGE).odb FLOW_SOURCES_OUT=$(FLOW_TOP_RESULTS)/power_sources.toml
 
-# Hand-off views: GDS, netlist, SPEF, SDC, and the LEF and Liberty of each corner from the
-# routed database, one session a corner
+# Top: final database. The hand-off views, the top's abstract among them, are collected by
+# make handoff once sign-off has run (flow/handoff.mk).
 handoff-top: flow-top-final
-	$(MAKE) --no-print-directory handoff-top-views
-
-handoff-top-views:
-	mkdir -p $(FLOW_HANDOFF_TOP)
-	cp $(FLOW_TOP_RESULTS)/6_final.gds $(FLOW_HANDOFF_TOP)/fte_top.gds
-	cp $(FLOW_TOP_RESULTS)/6_final.v $(FLOW_HANDOFF_TOP)/fte_top.v
-	cp $(FLOW_TOP_RESULTS)/6_final.spef $(FLOW_HANDOFF_TOP)/fte_top.spef
-	cp constraints/fte_top_func.sdc constraints/fte_top_shift.sdc $(FLOW_HANDOFF_TOP)/
-	for corner in SS TT FF; do \
-	  $(FLOW_ORFS_TOP) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    FLOW_ABSTRACT_CORNER=$$corner FLOW_ABSTRACT_ODB=$(FLOW_TOP_RESULTS)/6_final.odb \
-	    FLOW_ABSTRACT_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef FLOW_ABSTRACT_SDC=$(FLOW_TOP_SDC) || exit 1; \
-	done
-	cp $(FLOW_TOP_RESULTS)/fte_top.lef $(FLOW_TOP_RESULTS)/fte_top_ss.lib $(FLOW_TOP_RESULTS)/fte_top_tt.lib \
-	  $(FLOW_TOP_RESULTS)/fte_top_ff.lib $(FLOW_HANDOFF_TOP)/
-	@echo "handoff-top: views in $(FLOW_HANDOFF_TOP)"
 
 # Top: the ORFS steps named in FLOW_STEPS, without their dependencies, for example
 # FLOW_STEPS=do-gds to merge the GDS again once the partition's GDS has changed
 flow-top-steps:
 	$(FLOW_ORFS_TOP_LATE) $(FLOW_STEPS)
+
+# Top: ECO on the routed database against the partition's ECO views (lock-up latches, clock pin
+# slew, slew, and hold in shift mode), finished in a variant of its own that sign-off reads
+FLOW_TOP_ECO_RESULTS = $(FLOW_WORK)/results/asap7/fte_top/$(FLOW_ECO_VARIANT)
+.PHONY: flow-top-eco flow-top-eco-steps flow-top-eco-run flow-top-eco-timing
+flow-top-eco: flow-top-final
+	$(MAKE) --no-print-directory flow-top-eco-steps
+
+flow-top-eco-steps:
+	@test -e $(FLOW_TOP_RESULTS)/6_final.odb || { echo "flow-top-eco: no $(FLOW_TOP_RESULTS)/6_final.odb"; exit 1; }
+	@test -e $(FLOW_STREAM_ECO_RESULTS)/fte_stream_ss.lib || { echo "flow-top-eco: no partition ECO views in $(FLOW_STREAM_ECO_RESULTS)"; exit 1; }
+	rm -rf $(FLOW_TOP_ECO_RESULTS)
+	mkdir -p $(FLOW_TOP_ECO_RESULTS)
+	$(MAKE) --no-print-directory flow-top-eco-run FLOW_STREAM_VIEWS_DIR=$(FLOW_STREAM_ECO_RESULTS)
+	cp $(FLOW_TOP_RESULTS)/6_final.sdc $(FLOW_TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_TOP_RESULTS)/5_route.sdc $(FLOW_TOP_ECO_RESULTS)/5_route.sdc
+	cp -p $(FLOW_TOP_RESULTS)/1_synth.v $(FLOW_TOP_ECO_RESULTS)/1_synth.v
+	$(MAKE) --no-print-directory flow-top-steps FLOW_VARIANT=$(FLOW_ECO_VARIANT) \
+	  FLOW_STEPS='do-6_report do-6_final.sdc do-gds'
+	$(MAKE) --no-print-directory flow-top-eco-timing FLOW_VARIANT=$(FLOW_ECO_VARIANT)
+
+flow-top-eco-run:
+	$(FLOW_ORFS_TOP_LATE) run RUN_SCRIPT=flow/fte_top/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_LIB=$(CURDIR)/flow/lib \
+	  FLOW_ECO_ODB=$(FLOW_TOP_RESULTS)/6_final.odb FLOW_ECO_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef \
+	  FLOW_ECO_SDC=constraints/fte_top_shift.sdc FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
+	  FLOW_ECO_OUT=$(abspath $(FLOW_TOP_ECO_RESULTS))/6_1_fill.odb
+
+# Routed timing of the ECO result in both modes
+flow-top-eco-timing:
+	$(MAKE) --no-print-directory flow-top-route-timing
+	$(MAKE) --no-print-directory flow-top-route-timing FLOW_TOP_SDC=constraints/fte_top_shift.sdc \
+	  FLOW_TOP_TIMING_STEM=timing_final_shift

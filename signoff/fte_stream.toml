@@ -3,7 +3,7 @@ include = "signoff/fte_stream.limits.toml"
 design = "designs/fte_stream.json"
 
 [vars]
-variant = "base"
+variant = "base-eco"
 
 [files]
 synth = "build/flow/results/asap7/fte_stream/$variant/1_synth.v"

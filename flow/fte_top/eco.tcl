@@ -1,0 +1,119 @@
+# Top ECO on the routed database
+
+# The session reads the shift-mode constraints, where scan_clk clocks both trees and every
+# crossing between them is timed. The functional mode is judged again after the ECO.
+source $::env(FLOW_LIB)/eco.tcl
+eco_load
+eco_summary before
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set snapshot [eco_snapshot]
+eco_start_routing
+
+# Move each lock-up latch on the core tree ahead of a partition's scan input next to that pin,
+# and clock it from the partition's own clock pin net through a buffer of its own. On a band
+# leaf the latch opened half a period after the partition's clk pin and missed setup across the
+# long wire to the pin. Latches on the fabric tree stay, since they mark a crossing.
+set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach latch [$block getInsts] {
+  if {![string match scan_lockup_* [$latch getName]]} continue
+  set target ""
+  foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK" && \
+        [string match scan_in* [[$iterm getMTerm] getName]]} {
+      set target $iterm
+    }
+  }
+  if {$target eq "" || ![string match *core_clk* [[[$latch findITerm CLK] getNet] getName]]} continue
+  set partition [$target getInst]
+  set clock_net [[$partition findITerm clk] getNet]
+  lassign [$target getAvgXY] found pin_x pin_y
+  set box [$partition getBBox]
+
+  # Step out of the partition across the nearest edge, past its halo and the rows cut beside it
+  set side [expr {round(5 * $micron)}]
+  set end [expr {round(1.5 * $micron)}]
+  set distances [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}] \
+    [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}]]
+  switch [lindex [lsort -integer -indices $distances] 0] {
+    0 { set x [expr {[$box xMin] - $side}]; set y $pin_y }
+    1 { set x [expr {[$box xMax] + $side}]; set y $pin_y }
+    2 { set x $pin_x; set y [expr {[$box yMin] - $end}] }
+    3 { set x $pin_x; set y [expr {[$box yMax] + $end}] }
+  }
+  $latch setLocation $x $y
+  set name [$latch getName]
+  set buffer [odb::dbInst_create $block $clock_buffer ${name}_clock]
+  $buffer setSourceType TIMING
+  $buffer setLocation $x [expr {$y + round(0.27 * $micron)}]
+  $buffer setPlacementStatus PLACED
+  set local [odb::dbNet_create $block ${name}_clock]
+  $local setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $local
+  set clock [$latch findITerm CLK]
+  set old [[$clock getNet] getName]
+  $clock disconnect
+  $clock connect $local
+  eco_note "lock-up latch $name moved to ([expr {double($x) / $micron}], [expr {double($y) / $micron}])\
+    beside [$partition getName]/[[$target getMTerm] getName], clocked from [$clock_net getName] by ${name}_clock instead of $old"
+}
+
+# Move the clock mux and PLL clamp cells that lie outside the PLL-side fence back into it. The
+# region had no group, so the legalizer never held them to it, and the clamp sat 410 um east.
+set region [$block findRegion pll_side]
+if {$region eq "NULL"} {
+  error "eco.tcl: region pll_side is missing"
+}
+set fence [lindex [$region getBoxes] 0]
+set row [expr {round(0.27 * $micron)}]
+set slot 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_core_clk_mux|u_pll_clamp)[./]} [$inst getName]]} continue
+  if {[regexp {[./](place|rebuffer|split|clone|wire|max_cap|hold)[^./]*$} [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] && \
+      [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} continue
+  set x [expr {[$fence xMin] + round(1.0 * $micron)}]
+  set y [expr {([$fence yMin] + [$fence yMax]) / 2 + (($slot % 2) ? -1 : 1) * (($slot + 1) / 2) * 2 * $row}]
+  $inst setLocation $x $y
+  eco_note [format "%s moved into the PLL-side fence at (%.3f, %.3f)" [$inst getName] \
+    [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+  incr slot
+}
+
+# Upsize the drivers of clock nets whose register pins see a slow edge. The limit is 60 ps
+# at TT, and the slow corner reads about a fifth more.
+set upsize [dict create BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+set resized {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] getType] eq "BLOCK"} continue
+  set pin [get_pins [$inst getName]/CLK]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= 66.0} continue
+  set driver ""
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [dict exists $resized [$driver getName]]} continue
+  set master [[$driver getMaster] getName]
+  if {![dict exists $upsize $master]} {
+    puts [format "eco: clock pin %s at %.1f ps, driver %s (%s) has no larger size" [$inst getName] $slew [$driver getName] $master]
+    continue
+  }
+  $driver swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
+  dict set resized [$driver getName] 1
+  eco_note [format "clock driver %s %s -> %s for %s/CLK at %.1f ps" [$driver getName] $master \
+    [dict get $upsize $master] [$inst getName] $slew]
+}
+
+# Repair slew, then hold in shift mode
+eco_repair $::env(FLOW_ECO_HOLD_MARGIN) $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+eco_legalize $snapshot
+set touched [eco_touched_nets $snapshot]
+eco_summary repaired
+eco_route_and_write $touched

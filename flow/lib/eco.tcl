@@ -1,0 +1,186 @@
+# Routed-database ECO
+
+foreach name {FLOW_ECO_ODB FLOW_ECO_SPEF FLOW_ECO_SDC FLOW_ECO_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco.tcl: $name is not set"
+  }
+}
+foreach name {FLOW_ECO_ODB FLOW_ECO_SPEF} {
+  if {![file exists $::env($name)]} {
+    error "eco.tcl: $::env($name) is missing"
+  }
+}
+
+# Load the routed block at the flow's corners, annotated from its extracted parasitics
+proc eco_load {} {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(FLOW_ECO_ODB)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(FLOW_ECO_SPEF)
+  }
+  set ::clock_tree_built 1
+  foreach sdc $::env(FLOW_ECO_SDC) {
+    read_sdc $sdc
+  }
+  set_propagated_clock [all_clocks]
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  set ::eco_changes 0
+}
+
+# Take the fillers out and open an incremental global route before the edits
+proc eco_start_routing {} {
+  remove_fillers
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  global_route -start_incremental
+}
+
+# Print one change, so that the log lists every edit
+proc eco_note {args} {
+  incr ::eco_changes
+  puts "eco: [join $args]"
+}
+
+# Worst slack of each corner
+proc eco_summary {label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %-16s %-4s setup %7.1f ps, hold %7.1f ps" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Late rising clock arrival of a pin at one corner, in ps
+proc eco_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {\^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+      return $late
+    }
+  }
+  error "eco.tcl: no rising arrival at $pin in $corner"
+}
+
+# Snapshot of every instance's master and location and every net's pins, to find what an edit touched
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set instances {}
+  foreach inst [$block getInsts] {
+    dict set instances [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $instances $nets]
+}
+
+# Nets whose pins changed, moved or were resized since a snapshot
+proc eco_touched_nets {snapshot} {
+  lassign $snapshot instances nets
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $instances $name] && [dict get $instances $name] eq $now} continue
+    if {![dict exists $instances $name]} {
+      puts "eco: new [lindex $now 0] $name"
+    } elseif {[lindex [dict get $instances $name] 0] ne [lindex $now 0]} {
+      puts "eco: resized $name [lindex [dict get $instances $name] 0] -> [lindex $now 0]"
+    } else {
+      puts "eco: moved $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
+    set name [$net getName]
+    if {[dict exists $touched $name]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+      dict set touched $name 1
+    }
+  }
+  return [dict keys $touched]
+}
+
+# Hold and slew repair at both corners
+proc eco_repair {hold_margin slew_margin cap_margin} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+}
+
+# Legalize new, resized and moved cells with every other cell held in place
+proc eco_legalize {snapshot} {
+  lassign $snapshot instances nets
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $instances $name] && [dict get $instances $name] eq \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Route the touched nets again, fill and write the database
+proc eco_route_and_write {touched} {
+  if {[env_var_equals FLOW_ECO_TRIAL 1]} {
+    puts "eco: trial, [llength $touched] touched nets left unrouted and nothing written"
+    return
+  }
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: $destroyed touched nets unrouted, [llength $touched] to route"
+  global_route -end_incremental -congestion_report_file $::env(FLOW_ECO_OUT).congestion.rpt
+
+  set arguments [list -output_drc $::env(FLOW_ECO_OUT).drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend arguments -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$arguments
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $::env(FLOW_ECO_OUT)
+  puts "eco: $::eco_changes changes, database $::env(FLOW_ECO_OUT)"
+}
