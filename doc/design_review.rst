@@ -5,13 +5,16 @@ The plan was reviewed before any design work by working concrete cases through i
 Every fault that could be shown with a failing case is listed below with its severity,
 the change made to the plan and the test or run that covers it. Rows R1 to R13 come
 from the review of the plan, and rows 14 to 19 from a later review of the changed
-plan. Each
-change was made in the plan before the RTL was written, and the interface chapter states
-the result.
+plan. Each change was made in the plan before the RTL was written, and the interface
+chapter states the result.
 
-Bench runs are named by their plusarg (``+test=NAME`` of ``tb/fte_top_tb.sv``). The
-four-state run is ``tests/fourstate/run.sh``. Scripts marked "not built yet" are
-planned and do not exist in this repository yet.
+Bench runs are named by their plusarg (``+test=NAME`` of ``tb/fte_top_tb.sv``), and
+every one passed on RTL and on the synthesized and final netlists in the sign-off runs
+of the current layout (run records "Partition port register tree" and "Top sign-off of the
+second layout"). The four-state run is ``make fourstate`` (``tests/fourstate/run.sh``),
+which CI runs with its self-test. Figures after a test name are those of the current
+layout, flow variant ``base``. The floorplan check figures come from ``make
+check-floorplan`` on the placed databases of that variant.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +34,8 @@ planned and do not exist in this repository yet.
        line at the slot boundary. The sample memory is read twice in four cycles. The
        figure is now the extra cycles per extra offset of a four-slot search over a
        one-slot search, at most 1.05.
-     - ``workload`` (``FIGURE offset_cycles``)
+     - ``workload`` (``FIGURE offset_cycles``), 1.008 at the top and 1.002 in the
+       partition's run, against at most 1.05
    * - R2
      - Every PLL pin lies inside the keep-out ring, ``ref_clk`` enters from the west, a
        52 um band left no room beside the ring, and partition pins faced it.
@@ -39,9 +43,11 @@ planned and do not exist in this repository yet.
      - The ring is free of cells only, no signal is routed over the PLL body, and only
        PLL nets cross the ring. The band is about 60 um tall, and partition pins start
        65 um from the west end of the pin edge.
-     - the keep-out script after global routing and routing (not built yet), and the
-       floorplan check (``make check-floorplan``) of the ring, the PLL body blockage
-       and the pin positions
+     - ``make check-pll`` on the routed top (no cell in the ring or on the body, no
+       foreign net in the ring, no signal net over the body), passed, and its self-test
+       ``make checks-selftest``, whose branch for routed wires has not yet been seen to
+       fail. ``make check-floorplan`` items ``pll``, ``pll-ring-cells``,
+       ``pll-ring-blockage``, ``pll-routing-blockage`` and ``pins``, passed
    * - R3
      - At ``NUM_HYP`` = 6 one bank of four was missing and a write met a read in one
        single-port bank every cycle. Above 8 the hypotheses repeat.
@@ -49,16 +55,18 @@ planned and do not exist in this repository yet.
      - Bank j holds hypotheses 2j and 2j+1 of four consecutive offsets, so each bank
        sees one read and one write in four cycles for any even ``NUM_HYP``. Segment sums
        take 256/(16 x ``NUM_HYP``) beats rounded up. ``NUM_HYP`` is 6 or 8.
-     - synthesis at 6 and 8, the accumulator's assertion that no bank gets two
-       accesses in one cycle, and ``workload`` (full search at one offset a cycle
-       against the model)
+     - ``make flow-stream-synth`` and ``make flow-size-trial`` (synthesis at 8 and 6,
+       specification chapter, Sizing parameter), the assertions in ``accumulator`` that
+       no bank gets two accesses in one cycle (every bench run), and ``workload`` (full
+       search at one offset a cycle against the model)
    * - R4
      - A ``cmd_ready`` decoded from ``cmd_data`` has -0.16 ns of slack, and a core packet
        sent before the PLL packets hangs the stream at power-on.
      - high
      - ``cmd_ready`` comes from a register. A core packet waits while the core is in
        reset, the PLL packets must come first, and a fabric reset clears the stall.
-     - sign-off setup on the command ports, ``power_on_order``
+     - sign-off setup on the command ports (none of the top's seven failing setup
+       paths is on them), ``power_on_order``
    * - R5
      - The core clock stops while the PLL is in reset, so the report FIFO's core pointer
        kept its power-up value and ``rpt_valid`` rose on garbage. A fabric reset stopped
@@ -89,7 +97,9 @@ planned and do not exist in this repository yet.
      - Scan shift toggles the 26 PLL control flops at 200 MHz.
      - medium
      - ``pll_clamp`` holds ``pll_reset`` at 1 and the other PLL inputs at 0 in test mode.
-     - the scan shift simulation (not built yet)
+     - ``make scan-sim-top``, which checks that the PLL control pins hold while every
+       chain shifts (57,834 samples without a change on the final netlist), passed, and
+       its self-test ``make scan-selftest-top`` with the clamp bypassed
    * - R9
      - A commanded search in mid-capture read a half-written slot, a long window
        overwrote its own bursts, and a burst during a recompute overwrote its slot.
@@ -112,7 +122,9 @@ planned and do not exist in this repository yet.
      - medium
      - The 2% PLL limit counts the ``VDD_PLL`` drop and the ``VSS`` rise together, with
        dedicated ``VSS`` bumps beside the ``VDD_PLL`` bumps.
-     - the PLL supply script (not built yet)
+     - ``make check-pll`` item ``pll-supply`` on sign-off's voltage files, 0.36% against
+       2%, and its self-test ``make checks-selftest`` with ``VSS`` raised to 20 mV at the
+       PLL
    * - R12
      - Band registers on the column tap are clocked 80 to 100 ps (FF) ahead of the
        partition registers they feed, so about 790 inputs miss hold and need about 3,000
@@ -120,16 +132,21 @@ planned and do not exist in this repository yet.
      - medium
      - The band registers of a column hang on a branch delayed by the partition's clock
        latency from its abstract.
-     - flat hold at FF after the top's clock tree (the flat timing run, not built yet),
-       with the hold-cell count in the run table
+     - ``make check-flat-timing``, hold at FF, which fails by 4.1 ps on 30 endpoints,
+       none of the worst 20 across a partition boundary, and the flow's clock report
+       (``make flow-top-clock-report``), which counts no hold buffer on a path into a
+       partition (2,504 buffers in the routed top, 1,529 in the run table's clock tree
+       row)
    * - R13
      - "Back-to-back pairs" contradicted "channels between the pins", and 84 um SRAMs did
        not fit the southern half of a 155 um partition.
      - low
      - Face-to-face pairs 14 um or more above the south edge, and a partition of about
        125 x 162 um.
-     - the floorplan check (``make check-floorplan``) of macro orientation, spacing
-       and channels
+     - ``make check-floorplan`` items ``bank-south``, ``bank-pairs``,
+       ``bank-channel`` and ``sample-ram-north``, passed, also run in CI on the
+       partition's global placement. The outline grew to 148.068 x 192.24 um with the
+       synthesized size (specification chapter, Partition floorplan).
    * - 14
      - A fabric reset alone reset the fabric FIFO pointers against running core
        pointers, so commands, samples and reports were replayed.

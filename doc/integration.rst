@@ -1,255 +1,397 @@
 Integration notes
 =================
 
-These notes are for the team that places ``fte_top`` in the chip. ``fte_top`` is one
-hard block with eight copies of the hardened partition ``fte_stream`` and the PLL
-``fte_pll`` inside it. Its ports are listed in the interface chapter. Its floorplan and
-clocking are described in the specification chapter.
+``fte_top`` is one hard block with eight copies of the hardened partition ``fte_stream``
+and the PLL ``fte_pll`` inside it. These notes tell you how to take it into the chip. Its
+ports and their behaviour are given in the interface chapter, and its floorplan, clock
+trees, power grids and scan chains as built are described in the specification chapter.
 
-The views below are produced by the flow of this repository. Which checks the design
-has passed, and which are still open, is stated in the README. These notes do not
-claim sign-off.
+The block is **not signed off**. The README and ``signoff/pending`` list every open item
+with its figure, and the last section below sums up the open items and what was not
+checked. Figures are from the current layout (flow variant ``base``) and name the run
+record that measured them. A routed-database ECO stage is being added at both levels and
+will write variant ``base-eco``, so figures of the layout can still change.
 
-Hand-off views
---------------
+Outline and pins
+----------------
 
-The flow writes every view under ``build/flow/results/asap7/LEVEL/base``, where
-``LEVEL`` is ``fte_stream`` or ``fte_top``. The constraints and the PLL views are kept
-in the repository.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 42 38
-
-   * - View
-     - File
-     - Make target
-   * - Netlist
-     - ``1_synth.v`` after synthesis
-     - ``flow-stream-synth``, ``flow-top-synth``
-   * - Placed database
-     - ``3_place.odb``
-     - ``flow-stream-place``, ``flow-top-place``
-   * - Partition LEF
-     - ``fte_stream.lef``
-     - ``flow-stream-abstract``
-   * - Partition Liberty
-     - ``fte_stream_ss.lib``, ``fte_stream_tt.lib``, ``fte_stream_ff.lib``
-     - ``flow-stream-abstract``, one session per corner
-   * - GDS, routed database
-     - ``6_final.gds``, ``6_final.odb``
-     - routing stages not built yet
-   * - Final netlist, SPEF
-     - from the routed database
-     - not built yet
-   * - SDC
-     - ``constraints/fte_top_func.sdc``, ``constraints/fte_top_shift.sdc``, and
-       ``constraints/fte_stream_*.sdc`` for the partition
-     - in the repository
-   * - PLL views
-     - ``views/pll/fte_pll.lef``, ``fte_pll_ss.lib``, ``fte_pll_tt.lib``,
-       ``fte_pll_ff.lib``, ``fte_pll.v``
-     - in the repository
-
-The partition's LEF and Liberty are written from its placed database until a routed
-one exists. Scan flops replace the plain flops after the floorplan, so they appear in
-the placed and routed databases but not in the synthesized netlist.
-
-Corners are SS (0.63 V, 100 C) for setup, and SS and FF (0.77 V, 25 C) for hold, with
-TT (0.70 V, 25 C) for power and IR drop.
-
-Partition budgets
------------------
-
-Every partition port is registered inside the partition, and the top drives and
-receives it from a register in the band under the partition's column. One budget set
-holds for all eight placements, mirrored ones included. The budgets are in
-``constraints/fte_stream_func.sdc`` and are derived in the specification chapter.
-
-Clocks and the PLL connection
------------------------------
+The block is 609.876 x 449.28 um with its origin at the lower left corner. Signals use M1
+to M7, and the supply grid uses M1 to M9, with M8 and M9 across the whole outline. Every
+signal pin lies within the band between the two rows of partitions (y = 194.40 to
+254.88 um), on the west or east edge. The PLL sits at the band's west end (x = 12.16 to
+52.16 um, y = 208.656 to 240.656 um) inside a 10 um ring that is free of cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 66
+   :widths: 12 44 26 18
+
+   * - Edge
+     - Pins
+     - Span (y, um)
+     - Layers
+   * - West
+     - ``ref_clk``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]`` (36 pins)
+     - 194.45 to 198.64 and 250.67 to 254.86
+     - M4, M6
+   * - East
+     - ``fabric_clk``, ``fabric_rst_n``, ``core_rst_n``, ``smp_valid``,
+       ``smp_data[127:0]``, ``cmd_valid``, ``cmd_data[63:0]``, ``cmd_ready``,
+       ``rpt_valid``, ``rpt_data[63:0]``, ``rpt_ready`` (264 pins)
+     - 194.41 to 246.06
+     - M4, M6
+   * - North, south
+     - none
+     -
+     -
+   * - Supply
+     - ``VDD`` and ``VSS`` on the M9 straps of the grid, ``VDD_PLL`` on five M9 straps
+       over the PLL
+     - whole outline, ``VDD_PLL`` over the PLL body only
+     - M9
+
+The west pins sit in the two gaps that the PLL's 10 um ring leaves in the band, so no net
+but the PLL's own crosses the ring. In the current layout the north gap holds
+``ref_clk``, ``scan_clk``, ``scan_en``, ``scan_in[8:0]`` and ``scan_in[15:10]``, and
+the south gap holds ``scan_in[9]``, ``test_mode`` and ``scan_out[15:0]``. The pin placer
+sets the order within an edge, and it can change when the block is built again, so take
+the positions from the block's LEF (``fte_top.lef``) of the same build.
+
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Net
+     - Voltage
+     - Use
+   * - ``VDD``
+     - 0.7 V
+     - Core supply of the partitions and the top's logic, 81 bumps
+   * - ``VDD_PLL``
+     - 0.7 V
+     - PLL supply, one bump of its own, kept apart from ``VDD`` in the block
+   * - ``VSS``
+     - 0 V
+     - Ground of the core and the PLL, 84 bumps, joined in metal on M9 over the PLL
+
+The block is fed from micro-bumps above it, 16 um square pads at 40 um pitch in 15
+columns and 11 rows. VDD and VSS alternate in a checkerboard, so every bump has bumps of
+the other rail on its four sides. The first bump (VSS) is centred at (32.16, 24.656) um
+and the last at (592.16, 424.656) um. The site over the PLL centre, (32.16, 224.656) um,
+holds two bumps 24 um apart instead: ``VDD_PLL`` at (32.16, 236.656) um over the PLL's
+north half and a ``VSS`` bump at (32.16, 212.656) um over its south half. The map is
+``flow/fte_top/bumps.tcl``. The bumps are not drawn in the GDS, whose top layer is M9.
+Each pad lands on two M9 straps of its own net (VDD straps 6 um west and 2 um east of the
+pad centre, VSS straps 2 um west and 6 um east), so the package's bump pads must sit at
+these centres.
+
+The package must bring ``VDD_PLL`` to its own bump from a supply apart from ``VDD``.
+Nothing in the block joins the two. On the workload run the block draws 369.9 mW at TT,
+3.5 mW of it (5 mA) on ``VDD_PLL``. The core rails then carry about 523 mA, 6.5 mA for
+each VDD bump on average (run record "Top sign-off of the second layout"). These are
+estimates, because the SRAM power comes from abstract figures and the PLL current from
+its stated figures.
+
+IR drop
+-------
+
+Each core rail may drop 3% from the bumps to any cell. The drop is shared out between the
+levels, since the two add. Inside a partition, from its M5 supply pins to its cells,
+``signoff/fte_stream.limits.toml`` allows 1%. In the top, from the bumps to the
+partitions' pins and the top's own cells, ``signoff/fte_top.limits.toml`` allows 2%. The
+PLL has its own limit of 2% across its pins, counting the ``VDD_PLL`` drop and the ``VSS``
+rise at the PLL together. The block's analysis takes each bump as an ideal source, so the
+drop in the package comes on top of these figures and must be budgeted by the chip.
+
+The top's analysis feeds every net at its bumps, with points every 3.2 um along both M9
+straps under each pad (810 VDD, 838 VSS and 8 ``VDD_PLL`` points). ``make
+top-power-sources`` writes them from the routed grid, and they stand as the ``sources``
+of the top's sign-off configuration. The partition's analysis takes its 27 M5 straps of
+each net as ideal sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 18 24
+
+   * - Level
+     - VDD
+     - VSS
+     - ``VDD_PLL``
+     - Run record
+   * - ``fte_stream`` (limit 1%)
+     - **1.06%**
+     - **1.66%**
+     -
+     - Partition port register tree
+   * - ``fte_top`` (limit 2%)
+     - 1.78%
+     - 1.71%
+     - 0.18%
+     - Top sign-off of the second layout
+   * - PLL pins (limit 2%)
+     -
+     -
+     - 0.36% with the ``VSS`` rise
+     - same, ``make check-pll``
+
+The partition misses its share. Its worst point is the port clock tree's delay chain,
+whose buffers stand stacked at one spot. All figures are static drops and rest on the
+estimated SRAM and PLL currents.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
 
    * - Clock
      - Period
-     - Connection
+     - Source
+     - Notes
    * - ``ref_clk``
      - 6.5104 ns
-     - West edge pin, to ``u_pll`` only
+     - West pin
+     - 153.6 MHz, to ``u_pll`` only. With the ``BUFx2`` driver that the constraints
+       assume, its slew at the PLL's input is 97.3 ps at SS against the 100 ps of the
+       PLL's view, so drive it at least as strongly. Both figures rest on the PLL's
+       abstract and are estimates.
    * - ``fabric_clk``
      - 2.0 ns
-     - East edge pin, asynchronous to the core clock
+     - East pin
+     - 500 MHz, asynchronous to the core clock. It reaches the block's registers
+       0.41 ns (SS), 0.30 ns (TT) and 0.23 ns (FF) after the pin, as a mean.
    * - ``scan_clk``
      - 5.0 ns
-     - West edge pin, replaces both functional clocks in test mode
+     - West pin
+     - 200 MHz. Replaces both functional clocks while ``test_mode`` is 1.
    * - ``core_clk``
      - 0.8889 ns
-     - Made by ``u_pll`` from ``ref_clk``, and not at any pin of ``fte_top``
+     - ``u_pll``
+     - 1.125 GHz from ``ref_clk`` with the divider word 480,000. It appears at no pin.
 
-The PLL multiplies the reference by an unsigned 8.16 divider word, and 480,000 gives
-1.125 GHz. Its control pins (``div_word``, ``pll_enable``, ``pll_reset``) are driven by
-registers in the fabric domain and are quasi-static. The divider is written only while
-``pll_reset`` is 1, and in test mode ``pll_clamp`` holds ``pll_reset`` at 1 and the
-other pins at 0. ``lock`` is asynchronous and is synchronized on both clocks. The PLL
-output drives only ``u_core_clk_mux``, within its 15 fF limit.
+The PLL multiplies the reference by an unsigned 8.16 divider word. Its control pins
+(``div_word``, ``pll_enable``, ``pll_reset``) are driven by registers in the fabric domain
+and are quasi-static. The divider is written only while ``pll_reset`` is 1, and in test
+mode ``pll_clamp`` holds ``pll_reset`` at 1 and the other pins at 0. ``lock`` is
+asynchronous and is synchronized on both clocks. The PLL output drives only
+``u_core_clk_mux``, within its 15 fF limit. The mean fabric clock arrival above and the
+``ref_clk`` slew come from sign-off's timing of the current layout (run record "Top
+sign-off of the second layout").
 
-Clock trees
-~~~~~~~~~~~
+Power-on and reset order
+------------------------
 
-The core clock tree is built by ``flow/fte_top/clock_tree.tcl`` before the tree builder
-runs. The mux output drives a trunk of ``BUFx16f`` buffers along the band centre line,
-one beside the mux and the others at most 70 um apart, to the root at the band centre.
-The root drives two ``BUFx12f`` halves of an H-tree, at the midpoints between columns 0
-and 1 and between columns 2 and 3, and each half drives the ``BUFx12f`` taps of its two
-columns. A tap sits on the band centre line under the columns' ``clk`` pins and drives
-the ``clk`` pins of the north and south partition directly, so every partition sees the
-same insertion delay. The trunk, the halves, the taps and the scan clock trunk are routed
-at double spacing and default width. Double width breaks the rectangle-only rule of M3 and
-M5 where these wires meet a via or a partition pin.
+Each clock domain has its own reset pin, asserted asynchronously and released through a
+synchronizer inside the block. Bring the block up in this order, which the specification
+chapter gives in full with the packet values:
 
-Each tap also drives a ``BUFx10`` branch buffer for the band registers of its column,
-and the root drives one for the centre registers. The band registers of a column are
-those that drive one of its partitions' inputs or take one of its outputs through
-buffers alone. Registers that serve partitions in more than one column go to the centre
-branch. The tree builder adds the leaf trees under the five branch buffers and the
-fabric clock tree, and nothing above them.
+1. Hold ``fabric_rst_n`` and ``core_rst_n`` low together with ``fabric_clk`` and
+   ``ref_clk`` running, then release both. This resets the fabric logic and the PLL
+   control registers, which hold the PLL in reset.
+2. Send ``PLL_CTRL`` with the divider 480,000, ``pll_reset`` 1, ``pll_enable`` 1 and the
+   load bit, then ``PLL_CTRL`` with ``pll_reset`` 0.
+3. Send ``STATUS`` until the status word shows lock and the core out of reset. The core
+   leaves reset 18 core cycles after lock.
+4. Send the core packets.
 
-Once the leaf trees exist, ``flow/fte_top/clock_balance.tcl`` reads the partition's
-clock-pin-to-register latency (``max_clock_tree_path`` of pin ``clk``) from its SS
-Liberty view and delays every branch by a chain of ``BUFx2`` cells until the mean clock
-arrival of its registers is within half a buffer of the partitions' registers: the tap's
-arrival at the ``clk`` pins plus that latency. Registers on both sides of the partition
-boundary are then clocked together, and the band registers need no hold buffers towards
-the partitions. The chain is matched at SS. At FF the partition's latency shrinks less
-than the chain's delay, so the band registers run ahead of the partitions' registers there,
-and hold repair covers the difference.
+A core packet sent before step 3 waits in the input stage and blocks the command stream
+until a fabric reset clears it. A fabric reset alone leaves the PLL and the core running,
+and a core reset alone leaves the PLL running. ``cmd_ready`` is low while the fabric logic
+is in reset. The interface chapter states what each reset does at the ports.
 
-``scan_clk`` enters at the west edge and reaches both clock muxes. A chain of ``BUFx12f``
-buffers along the band carries it to the fabric clock mux near the east end. In shift mode
-it passes through both trees above.
+Port budgets
+------------
 
-``make flow-top-cts`` builds the trees and repairs setup and hold at SS and FF, and
-``make flow-top-clock-report`` writes, for each corner, the insertion delay and skew of
-the core registers and of the partitions' ``clk`` pins, the offset of each column's band
-registers from the partitions' registers, the skew of the fabric registers on port paths,
-and the count of hold buffers, to ``build/flow/reports/asap7/fte_top/base/clock_cts.txt``
-(``clock_final.txt`` after routing).
-
-Power
------
-
-``fte_top`` is fed from micro-bumps above it. VDD and VSS bumps form a checkerboard of
-15 columns and 11 rows at 40 um pitch with 16 um square pads, so every bump has bumps of
-the other rail on its four sides. The first bump (VSS) is centred at (32.16, 24.656) um
-in die coordinates. The site over the PLL centre, (32.16, 224.656) um, holds two bumps
-24 um apart instead: ``VDD_PLL`` at (32.16, 236.656) um over the PLL's north half and a
-``VSS`` bump at (32.16, 212.656) um over its south half. That gives 81 VDD, 84 VSS and
-one ``VDD_PLL`` bump. The map is ``flow/fte_top/bumps.tcl``. It is drawn for the
-609.876 x 449.28 um die with the PLL in its place, and the grid script stops if the
-floorplan differs.
+The constraints are ``constraints/fte_top_func.sdc`` and ``constraints/fte_top_shift.sdc``.
+Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output carries 10 fF. The
+delays count from the mean clock arrival at the block's registers of that clock, not from
+the clock pin, so add the insertion delay given under `Clocks`_ when you time the block's
+ports from the chip's clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 14 14 44
+   :widths: 34 12 14 20 20
 
-   * - Layer
-     - Direction
-     - Width (um)
-     - Pitch (um)
-     - Use
-   * - M1, M2
-     - horizontal
-     - 0.018
-     - 0.54
-     - Cell rails in the band
-   * - M5
-     - vertical
-     - 0.12
-     - 5.4
-     - Band only, joins the rails to M6
-   * - M6
-     - horizontal
-     - 0.288
-     - 10.8
-     - Crosses the partitions and joins their M5 supply pins
-   * - M7
-     - vertical
-     - 0.544
-     - 10.8
-     - Whole die
-   * - M8
-     - horizontal
-     - 1.6
-     - 8.0
-     - Whole die, cut around the PLL
-   * - M9
-     - vertical
-     - 1.6
-     - 8.0
-     - Aligned to the bumps, block pins of VDD and VSS
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+   * - ``smp_valid``, ``smp_data``
+     - func
+     - ``fabric_clk``
+     - 0.8 / 0 ns
+     -
+   * - ``cmd_valid``, ``cmd_data``, ``rpt_ready``
+     - func
+     - ``fabric_clk``
+     - 1.1 / 0 ns
+     -
+   * - ``cmd_ready``, ``rpt_valid``, ``rpt_data``
+     - func
+     - ``fabric_clk``
+     -
+     - 1.0 / 0 ns
+   * - ``fabric_rst_n``, ``core_rst_n``
+     - func
+     - ``fabric_clk``
+     - 0 ns, within 0.889 ns of the synchronizers, no hold or removal check
+     -
+   * - ``scan_in``, ``scan_out``
+     - func
+     - ``core_clk``
+     - static, within 0.889 ns, no hold check
+     - 0.1 / 0 ns, within 0.889 ns
+   * - every other input and output
+     - shift
+     - ``scan_clk``
+     - 1.0 / 0 ns
+     - 1.0 / 0 ns
 
-The pitch is that of one net. VDD and VSS alternate 4 um apart, so the M9 straps sit
-under every pad in fixed slots: VDD 6 um west and 2 um east of the pad centre, VSS 2 um
-west and 6 um east. Each pad therefore lands on two straps of its own net. The M6 to M7
-vias are spaced at 0.34 x 0.08 um and the M8 to M9 vias at 0.114 um, because pdngen's
-default arrays break the via spacing rules of those layers.
-
-Over the PLL, the VDD slots carry ``VDD_PLL`` straps across the PLL body and the core VDD
-straps stop 1 um short of it. The VSS straps run on across the PLL, so the PLL's ground
-is the core VSS, joined in metal on M9, and its dedicated bump sits right above its VSS
-pins. The ``VDD_PLL`` straps are the net's block pins.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Net
-     - Connection
-   * - ``VDD``, ``VSS``
-     - Core grid on M1 to M9 as above, fed from the bump array
-   * - ``VDD_PLL``
-     - Own bump and five M9 straps over the PLL body, joined to the PLL's M8 pins
-   * - ``VSS`` at the PLL
-     - Core VSS straps across the PLL body, with the dedicated VSS bump of the PLL site
-
-The static drop limits are 1% inside a partition and 2% in the top for each core
-rail, and 2% for the PLL, counting the ``VDD_PLL`` drop and the ``VSS`` rise at its pins
-together. The PLL draws 5 mA at 0.7 V.
-
-A drop analysis must feed each net at its bumps, not over all its M9 straps, which would
-hide the lateral drop in the grid. ``make top-power-sources`` writes one feed point on
-every strap of a bump's net under its pad (162 for VDD, 168 for VSS, 2 for ``VDD_PLL``)
-as the ``sources`` entries of the sign-off power table, in
-``build/flow/results/asap7/fte_top/base/power_sources.toml``.
-
-The platform gives M8 and M9 no resistance, which stops OpenROAD's own drop analysis.
-The final report of the flow sets them to 8.4e-3 and 8.9e-3 ohm/um, the extraction
-rules' figures. That analysis feeds every strap and is no substitute for the bump feed.
-
-Power-on order
---------------
-
-Send the PLL packets before any core packet, as the specification chapter describes:
-both resets low together, ``PLL_CTRL`` with the divider 480,000, ``pll_reset`` 1 and
-the load bit, ``PLL_CTRL`` with ``pll_reset`` 0, ``STATUS`` until lock and the core out
-of reset, then the core packets. A core packet sent earlier waits in the input stage
-and blocks the command stream until a fabric reset clears it.
+In shift mode the tester holds ``fabric_clk`` and ``ref_clk`` low, and the reset pins pass
+straight through the synchronizers, so they are timed like the other inputs. In the
+current layout the fabric port registers lie within 11.6 ps of their mean at SS, against
+100 ps allowed (run record "Top sign-off of the second layout").
 
 Test mode and scan
 ------------------
 
 ``test_mode`` at 1 selects ``scan_clk`` for both clock domains, passes the reset pins
 through the reset synchronizers, and clamps the PLL control pins. ``scan_en`` at 1
-shifts. The top has 16 chains, with ``scan_in[15:0]`` and ``scan_out[15:0]`` on the
-west edge. Chain c passes through two chains of partition c/2 and a share of the top's
-registers. The chains are stitched by location in the layout, and ``scan_out`` stays 0
-until they are. Every flop is a scan flop (``SDFHx1``), except the flops of the reset
+shifts. Every flop is a scan flop (``SDFHx1``), except the flops of the reset
 synchronizers, which keep their asynchronous reset. Clock gates (``ICGx1``) pass every
-clock edge while ``scan_en`` is 1. Both modes are constrained: ``func`` with
-``test_mode`` and ``scan_en`` at 0, and ``shift`` with both at 1.
+clock edge while ``scan_en`` is 1.
+
+The block has 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by location.
+Each takes 395 or 396 of the top's flops and two chains of one partition, with lock-up
+latches where a chain changes clock tree or crosses a partition edge. Every flop drives
+the chain from its inverting output, so a chain with an odd bit count inverts the data
+from ``scan_in`` to ``scan_out``. The stitch's chain report and ``make scan-sim-top`` on
+the final netlist give these chains for the current layout (run record "Top sign-off of
+the second layout"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 16 14 20
+
+   * - Chains
+     - Partition chains, in each chain
+     - Bits
+     - Inverts
+     - Lock-up latches
+   * - 0, 2
+     - ``u_stream0`` 3 and 2, ``u_stream0`` 1 and 0
+     - 5,767, 5,766
+     - yes, no
+     - 3, 3
+   * - 1, 3
+     - ``u_stream4`` 3 and 2, ``u_stream4`` 1 and 0
+     - 5,766, 5,766
+     - no, no
+     - 3, 3
+   * - 4, 6
+     - ``u_stream1`` 3 and 2, ``u_stream1`` 1 and 0
+     - 5,766, 5,766
+     - no, no
+     - 3, 3
+   * - 5, 7
+     - ``u_stream5`` 3 and 2, ``u_stream5`` 1 and 0
+     - 5,767, 5,766
+     - yes, no
+     - 3, 3
+   * - 8, 10
+     - ``u_stream2`` 3 and 2, ``u_stream2`` 1 and 0
+     - 5,766, 5,767
+     - no, yes
+     - 3, 4
+   * - 9, 11
+     - ``u_stream6`` 3 and 2, ``u_stream6`` 1 and 0
+     - 5,766, 5,766
+     - no, no
+     - 3, 4
+   * - 12, 14
+     - ``u_stream3`` 3 and 2, ``u_stream3`` 1 and 0
+     - 5,766, 5,766
+     - no, no
+     - 4, 4
+   * - 13, 15
+     - ``u_stream7`` 3 and 2, ``u_stream7`` 1 and 0
+     - 5,766, 5,766
+     - no, no
+     - 4, 4
+
+The assignment follows the layout and is written at each build to
+``build/flow/reports/asap7/fte_top/VARIANT/scan_chains.rpt``. The lock-up latches are
+transparent while the clock is low and add no bit. A full load of 5,767 bits takes
+28.8 us at 200 MHz. Only two modes are constrained: ``func`` with ``test_mode`` and
+``scan_en`` at 0, and ``shift`` with both at 1.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels in ``build/handoff`` and lists them in
+``build/handoff/MANIFEST``. The views of one level can also be collected alone, from a
+build whose final stage has run, with ``make handoff-stream-views`` and ``make
+handoff-top-views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - View
+     - Files
+     - Corners
+   * - GDS
+     - ``fte_top.gds`` with the partitions merged, ``fte_stream.gds``
+     -
+   * - LEF abstract
+     - ``fte_top.lef``, ``fte_stream.lef``
+     -
+   * - Liberty
+     - ``fte_top_ss.lib``, ``fte_top_tt.lib``, ``fte_top_ff.lib``, and the same for
+       ``fte_stream``
+     - SS, TT, FF
+   * - Netlist
+     - ``fte_top.v``, ``fte_stream.v``, after routing
+     -
+   * - Parasitics
+     - ``fte_top.spef``, ``fte_stream.spef``
+     - one RC set
+   * - Constraints
+     - ``fte_top_func.sdc``, ``fte_top_shift.sdc``, ``fte_stream_func.sdc``,
+       ``fte_stream_shift.sdc``
+     - every corner
+   * - PLL
+     - ``views/pll/fte_pll.lef``, ``fte_pll_ss.lib``, ``fte_pll_tt.lib``,
+       ``fte_pll_ff.lib``, ``fte_pll.v`` (simulation model), kept in the repository
+     - SS, TT, FF
+
+Each Liberty view is written from the routed database in a session with one corner
+loaded and from constraints without driving cells, so that every view carries its own
+corner's clock-to-output and no arc counts the delay of a port's driver. The
+SRAMs of the partitions are the platform's ``fakeram_256x64`` and ``fakeram_256x128``. The
+GDS has no layout for them or for the PLL, which the chip's assembly must supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Corner
+     - Conditions
+     - Use
+   * - SS
+     - 0.63 V, 100 C
+     - Setup and hold
+   * - TT
+     - 0.70 V, 25 C
+     - Power, IR drop and clock pin slew
+   * - FF
+     - 0.77 V, 0 C
+     - Hold
 
 Estimated figures
 -----------------
@@ -262,11 +404,39 @@ Estimated figures
      - Basis
    * - SRAM timing
      - The ``fakeram`` macros have a typical view only, used at every corner with a
-       derate of 10%.
+       derate of 10%. Every path through an SRAM is an estimate.
    * - SRAM power
      - 2.0 mW per ``fakeram_256x128`` and 1.2 mW per ``fakeram_256x64``, estimates from
-       abstract models, added to their Liberty power
+       abstract models, added to their Liberty power. Power and IR drop rest on them.
    * - PLL
-     - The LEF, Liberty and simulation model are written from the PLL's stated
-       figures (size, pins, 15 fF output load, 5 mA at 0.7 V, lock after about 1 us
-       in the model), not from the analog design.
+     - The LEF, Liberty and simulation model are written from the PLL's stated figures
+       (size, pins, 15 fF output load, 5 mA at 0.7 V, lock after about 1 us in the
+       model), not from the analog design. The PLL supply drop and every path at its pins
+       rest on them.
+
+Open items and what was not checked
+-----------------------------------
+
+- Sign-off fails at both levels. The partition misses port register skew, hold at FF by
+  2.7 ps, slew on 31 pins and its 1% drop. The top misses setup on seven lock-up latch
+  paths into partitions' ``scan_in`` pins (-121.3 ps at SS in the functional mode), hold
+  by up to 4.5 ps on one path, shift-mode hold at 164 synchronizer inputs (-99.1 ps at SS)
+  and clock pin slew on one pin. ``signoff/pending`` gives each figure.
+- Flat timing across both levels (``make check-flat-timing``) fails with -201.3 ps of
+  setup at SS on the same lock-up latch paths and -4.1 ps of hold at FF on 30 endpoints,
+  and counts 7,629 drivers without parasitics, most of them the tree builder's unconnected
+  dummy loads.
+- The IR drop of the two levels was analysed apart, so the sum at one cell was not
+  measured. Adding the worst figures of both levels gives 3.37% on ``VSS``, over the 3%
+  of the rail. Only static drop was analysed, without the package.
+- No capture mode is constrained, so capture with ``test_mode`` at 1 and ``scan_en`` at 0
+  is not timed, and no test patterns or fault coverage exist.
+- ``pll_clamp`` was placed about 410 um east of the PLL ring in the current layout,
+  against its fence beside the ring (``make check-floorplan`` fails its
+  ``pll-neighbours`` item).
+- The PLL keep-out check's branch for routed wires was changed after its self-test last
+  ran, and has not been seen to fail on a doctored routed database.
+- The top was built against the partition views of an earlier partition layout with the
+  same LEF, and judged by sign-off with the views of the current one.
+- The ASAP7 kit has no antenna rules, so antennas were not checked, and neither was
+  electromigration.

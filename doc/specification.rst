@@ -31,13 +31,13 @@ of partitions.
      - One timing offset per core cycle in every partition
    * - Hypotheses
      - ``NUM_HYP`` = 8, spaced 120 kHz
-   * - Planned size
-     - 57,400 cells per partition and 32,800 in the top as synthesized (planned 27,000
+   * - Size
+     - 57,400 cells per partition and 33,208 in the top as synthesized (planned 27,000
        and 16,000), 40 SRAMs
-   * - Partition
-     - About 125 x 162 um, five SRAMs
+   * - Partition die
+     - 148.068 x 192.24 um with five SRAMs (planned about 125 x 162 um)
    * - Top die
-     - About 535 x 390 um
+     - 609.876 x 449.28 um (planned about 535 x 390 um)
 
 The ports, the command and report formats, and every rule where requests meet are
 given in the interface chapter. The arithmetic chapter defines every number bit for
@@ -365,69 +365,155 @@ PLL, and you can start again at step 2.
 Floorplan and clocking
 ----------------------
 
+This section describes the layout as built. The outlines are derived here from the frozen
+netlist and the partition's abstract, and are fixed in the floorplan scripts from RTL
+freeze on, so a closure change cannot grow them. Measured figures come from the current
+layout of each level (flow variant ``base``) and name the run record that measured them. A
+routed-database ECO stage is still being added at both levels, so the measured figures can
+change with it while the derivations stay.
+
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The partition is a portrait rectangle of 1.3:1 at 56% starting utilization. Its five
-SRAMs take 4 x 16.72 x 84 + 16.72 x 42 = 6,320 um2. With the planned standard-cell area
-of about 5,000 um2, which includes the shadow line, the core is (6,320 + 5,000) / 0.56
-= 20,200 um2, or 125 um wide and 162 um tall. The flow sizes the core from the
-synthesized netlist in the same way, counting every flop at the size of its scan
-replacement.
+The partition is a portrait rectangle of 1.3:1 at 56% starting utilization of the frozen
+netlist, with every flop counted at the size of the scan flop (``SDFHx1``) that replaces
+it after the floorplan. The frozen netlist has 8,721.5 um2 of standard cells
+counted in that way and 4 x 16.72 x 84 + 16.72 x 42 = 6,320.2 um2 of SRAM, so the core
+needs (8,721.5 + 6,320.2) / 0.56 = 26,860 um2. Its width is the square root of
+26,860 / 1.3, rounded up to a whole site of 0.054 um, which gives 143.748 um. Its height
+is 1.3 times that, rounded up to a multiple of 2.16 um so that macros flush with the north
+edge stay on the M4 tracks, which gives 187.92 um. With a margin of 2.16 um on each side
+the die is 148.068 x 192.24 um. ``flow/fte_stream/floorplan.tcl`` sets this core, 2,662
+sites wide and 87 times 2.16 um tall.
+
+The plan assumed about 5,000 um2 of standard cells and a partition of about 125 x 162 um.
+The synthesized partition has twice the planned cell count (see `Sizing parameter`_),
+which accounts for the larger outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 16 36 20 12 16
 
-   * - Region
-     - Contents
-   * - South strip, 15 um
-     - Result registers and the port registers beside the pins
-   * - Accumulator banks, 84 um tall
-     - Two face-to-face pairs standing 15.12 um above the south edge. Bank 0 (MY, pins
-       east) faces bank 1 (R0, pins west) across the west channel, bank 2 faces bank 3
-       across the east channel, and the read, add and write logic of each pair sits in
-       its channel.
-   * - North
-     - The sample SRAM flush with the north and west edges, pins east, and the
-       correlator lines, adder trees, transform and magnitude logic
-   * - Pins
-     - Every pin on the south edge, from 65 um to the east end, on M5
+   * - Macro
+     - Instance
+     - Origin (um)
+     - Orient
+     - Pins face
+   * - Bank 0
+     - ``u_accumulator.u_bank0.u_mem``
+     - 2.160, 17.280
+     - MY
+     - east
+   * - Bank 1
+     - ``u_accumulator.u_bank1.u_mem``
+     - 57.314, 17.280
+     - R0
+     - west
+   * - Bank 2
+     - ``u_accumulator.u_bank2.u_mem``
+     - 74.034, 17.280
+     - MY
+     - east
+   * - Bank 3
+     - ``u_accumulator.fourth_bank.u_bank3.u_mem``
+     - 129.188, 17.280
+     - R0
+     - west
+   * - Sample SRAM
+     - ``u_sample_ram.u_mem``
+     - 2.160, 148.080
+     - MY
+     - east
+
+The banks stand 15.12 um above the south edge of the core in two face-to-face pairs.
+Each channel between a pair is 143.748 / 2 - 2 x 16.72 = 38.43 um wide and holds the
+pair's read, add and write logic, and banks 1 and 2 stand back to back on the centre
+line. The strip below the banks holds the result registers and the port registers beside
+the pins. The banks reach 99.12 um above the core's south edge and the sample SRAM takes
+the top 42 um at the west edge, which leaves 46.8 um of full-width rows between them for
+the correlator lines, adder trees, transform and magnitude logic. Narrow samples travel
+north, and the 128-bit results come back south to the pins over the shortest path.
 
 A macro is either flush with the core edge or at least 14 um from it, because rows
-narrower than that get no tap. In a core 125 um wide, each pair's channel is
-62.5 - 2 x 16.72 = 29 um wide, and banks 1 and 2 stand back to back at the centre. The
-banks reach 99 um above the south edge and the sample SRAM takes the top 42 um, which
-leaves about 21 um of full-width rows between them. Narrow samples travel north,
-and the 128-bit results come back south to the pins over the shortest path. The pin
-edge holds 234 signal pins at ``NUM_HYP`` = 8 in about 64 um, from 65 um to the east
-end of a die about 129 um wide (the core and a 2.16 um margin on each side). That is one
-pin every 0.27 um, or every fifth to sixth M5 track (pitch 48 nm). The partition routes
-on M1 to M5.
+narrower than that get no tap. ``flow/fte_stream/blockages.tcl`` caps the cell density at
+40% in soft blockages 4.32 um deep on both sides of each channel's two mouths, because
+every wire between a channel and the rest of the partition passes there.
+
+Every signal pin is on the south edge on M5, in the range from 65 um to the east end that
+``flow/fte_stream/pins.tcl`` gives the pin placer. The 234 pins at ``NUM_HYP`` = 8 occupy
+65.0 to 117.9 um in the current layout, one pin every 0.227 um on average, which is about
+every fifth M5 track (pitch 0.048 um). The supply pins are the grid's M5 straps (see
+`Power grids and bumps`_). Signals route on M2 to M5, and M6 and above are left to the
+top.
+
+.. figure:: figures/fte_stream_routed.png
+   :width: 60%
+
+   The routed partition with north at the top: accumulator banks (green), sample SRAM
+   (orange), standard cells (blue) and the density blockages at the channel mouths (red).
+   ``make picture-stream`` draws it with ``doc/figures/layout_picture.py`` from
+   ``build/flow/results/asap7/fte_stream/VARIANT/6_final.odb``.
+
+After routing, the cells take 9,997 um2 and the core is 60.8% full with the macros
+(partition sign-off in the run record "Partition port register tree").
 
 Top floorplan
 ~~~~~~~~~~~~~
 
-The die holds two rows of four partitions. The north row is in R0 and the south row in
-MX, so every partition's pin edge faces the band between the rows. Four columns of
-partitions 125 um wide with three channels of 8 um take 4 x 125 + 3 x 8 = 524 um, and
-two rows of 162 um with a band of 60 um take 384 um. With the edge margins the die is
-about 535 x 390 um. The flow derives the die from the partition's abstract in the same
-way, with channels of 4.32 to 8 um and a margin of 2.16 um at the die edge.
+``flow/fte_top/floorplan.tcl`` places the partitions from their abstract by the rules
+below, and stops if they no longer fit the fixed die. Four columns of 148.068 um already
+take 592.3 um, more than the target width of 535 um, so the channels between columns go to
+their minimum of 4.32 um. The column pitch is then rounded up to the 0.432 um grid that
+keeps the partitions' tracks in line with the top's, which gives a pitch of 152.496 um and
+channels of 4.428 um. The south row starts at y = 2.16 um. The north row starts at the
+first multiple of 2.16 um at or above 2.16 + 192.24 + 60 um, which is 254.88 um, so the
+band between the rows is 60.48 um tall (y = 194.40 to 254.88 um). The die is 2 x 2.16 + 3
+x 152.496 + 148.068 = 609.876 um wide and 254.88 + 192.24 + 2.16 = 449.28 um tall.
 
-The PLL (40 x 32 um) sits at the west end of the band, centred in its height, with
-its pin face east. Its 10 um ring free of cells makes a keep-out of 60 x 52 um, which
-leaves 4 um above and below in the 60 um band. Only the PLL's own nets cross the ring,
-and no signal is routed over the PLL body. ``ref_clk`` enters at the west edge and runs
-around the body to the east face. The ring ends about 62 um from the die's west edge
-(2.16 + 10 + 40 + 10 um). Partition pins start 65 um from the west end of each pin
-edge, so no pin of ``u_stream0`` or ``u_stream4`` faces the keep-out. The top's own
-pins sit on the west edge (reference and test) and the east edge (fabric clock,
-resets, samples, commands and reports), within the band. The clock muxes and
-``pll_clamp`` sit just outside the ring. The fabric logic sits at the east end beside
-its pins, ``reduce_tree``, ``peak_tracker`` and the estimators at the band centre, and
-the column stages under each column. The top routes on M1 to M7, and over the
-partitions on M6 and M7 only.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Instances
+     - Origin (um)
+     - Orientation
+   * - ``u_stream0`` to ``u_stream3``
+     - x = 2.160, 154.656, 307.152, 459.648, y = 254.880
+     - R0, north row
+   * - ``u_stream4`` to ``u_stream7``
+     - x as above, y = 2.160
+     - MX, south row
+   * - ``u_pll``
+     - 12.160, 208.656
+     - R0, pin face east
+
+The south row is mirrored about the x axis, so every pin edge faces the band and each pin
+keeps its x position in both rows. One budget set therefore holds for all eight
+placements.
+
+The PLL sits 10 um inside the core's west edge, centred in the band on a 0.048 um grid.
+Its 10 um ring spans x = 2.16 to 62.16 um and y = 198.656 to 250.656 um (60 x 52 um),
+which leaves 4.26 um of band below it and 4.22 um above it for the west pins.
+``flow/fte_top/blockages.tcl`` cuts the rows in the ring and covers it with a placement
+blockage. Routing is blocked over the PLL body on M1 to M7, and in the ring on M1 to M7
+except M2, M4 and M6 on its east side, where the PLL's own nets reach its pin face. The
+partitions' pins start 65 um from the west end of each pin edge, so those of ``u_stream0``
+and ``u_stream4`` begin at x = 67.16 um, 5.0 um east of the ring.
+
+The core clock mux and ``pll_clamp`` are given an exclusive fence east of the ring (x =
+62.16 to 70.80 um, level with the PLL body). In the current layout the clock mux stands in
+the fence at x = 69 um, but the 27 cells of ``pll_clamp`` were placed at x = 474 to 479
+um, about 410 um east of the ring. ``make check-floorplan`` on the placed top of the
+second layout fails its ``pll-neighbours`` item for this reason. The clamp's outputs are
+quasi-static and the sign-off run of that layout reports no miss on the PLL control pins,
+but the layout does not match the intended floorplan here.
+
+The top's own cells take 13.9% of the core area beside the macros, and the core is 87.1%
+full with the macros (``make check-figures`` in the run record "Top sign-off of the second
+layout"). Signals route on M2 to M7 with M1 for pin access, and over the partitions on M6
+and M7 only. The west edge holds the reference, scan clock, test and scan pins in the
+band's gaps above and below the ring, and the east edge holds the fabric pins. No pin
+sits on the north or south edge. The integration notes list the pins by edge.
 
 Clocks
 ~~~~~~
@@ -452,36 +538,323 @@ Clocks
      - 5.0 ns
      - Port, selected by both muxes while ``test_mode`` is 1
 
-The PLL multiplies 153.6 MHz by the divider 480,000 / 65,536 = 7.32421875. The core
-clock leaves the mux on a trunk of large buffers along the band centre (M6 and M7,
-double width and spacing) to the band centre, where a balanced H-tree feeds one tap per
-column. Each tap drives both partitions' ``clk`` pins and the band registers of its
-column. The band registers hang on a branch delayed by the partition's own
-clock-pin-to-register latency, taken from its abstract at each corner, so registers on
-both sides of the partition boundary are balanced. The fabric clock has a local tree at
-the east end.
+The PLL multiplies 153.6 MHz by the divider 480,000 / 65,536 = 7.32421875.
+
+Partition clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+The partition has one clock port, ``clk``, which carries ``core_clk`` in the functional
+mode and ``scan_clk`` in shift mode. The tree builder builds the register tree from
+``BUFx12`` buffers, with clock wires estimated on M5 (``flow/lib/clock_prepare.tcl``),
+where M5 has 19 ohm/um against the platform's estimate of 51. Two groups of sinks are
+taken off the clock before the tree is built and joined again afterwards by
+``flow/lib/clock_finish.tcl``:
+
+- The five SRAM clock pins are hung on the nearest leaf of the register tree. On a macro
+  tree of their own they would be clocked well ahead of the registers, and every SRAM
+  input would need hold buffers.
+- The 228 registers that a port reaches through logic get a tree of their own
+  (``flow/lib/port_clock_tree.tcl``). One leaf buffer serves at most twelve registers in
+  a 30 um tile, a branch buffer drives up to four leaves, a ``BUFx24`` trunk drives the
+  branches, and a chain of buffers ahead of the trunk brings the port registers' mean
+  arrival to the other registers' mean. The port budgets count from that mean, and
+  sign-off holds every port register within 5% of the period (44.4 ps) of it.
+
+The clock gates (``ICGx1``) sit halfway up the register tree. Once the tree is built, the
+constraints are read again with propagated clocks, the scan enable is freed from case
+analysis so that its net gets a buffer tree, and setup and hold are repaired at SS and FF
+with a hold margin of 15 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - FF
+     - Run record
+   * - Register clock pins, insertion delay
+     - 326.4 to 446.8 ps
+     - 192.7 to 289.6 ps
+     - Top sign-off of the second layout (``make check-figures``)
+   * - SRAM clock pins, insertion delay
+     - 348.5 to 367.1 ps
+     - 205.1 to 221.8 ps
+     - same
+   * - Port registers, worst distance from the mean
+     - **76.6 ps**, 63 of 228 over 44.4 ps
+     - **67.0 ps**, 3 over
+     - Partition port register tree (run A)
+   * - Clock pin slew at TT
+     - 39.1 ps (limit 60 ps)
+     -
+     - same
+
+The port register skew at SS is a sign-off miss. At TT and FF only the chains' end
+registers are over, which the port tree does not count and sign-off does.
+
+Top clock trees
+~~~~~~~~~~~~~~~
+
+``flow/fte_top/clock_tree.tcl`` builds the upper core clock tree before the tree builder
+runs. In the current layout the mux output (x = 69 um) drives a trunk of five ``BUFx16f``
+buffers along the band centre line (y = 224.64 um), at most 70 um apart, to the root at
+x = 311.17 um, midway between the taps of columns 1 and 2. The root drives two
+``BUFx12f`` halves of an H-tree at x = 158.68 and 463.67 um, and each half drives the
+``BUFx12f`` taps of its two columns. A tap stands on the centre line at the mean x of its
+two partitions' ``clk`` pins (82.43, 234.92, 387.42 and 539.92 um) and drives both pins
+directly, so every partition sees the same insertion delay. The trunk, the halves, the
+taps and the scan clock trunk are routed at double spacing and default width, because
+double width broke the rectangle-only rule of M3 and M5 at vias and partition pins.
+
+Each tap also drives two ``BUFx10`` branch buffers. The band branch carries the 364
+registers of its column that drive a partition input or take a partition output through
+buffers alone. The centre branch carries the other core registers nearest to that column
+(97, 249, 2,599 and 384 in columns 0 to 3). The tree builder adds only the leaf trees
+under these eight branches and the fabric clock tree. Its long-wire repair is off, because
+it cloned a branch buffer onto the tap ahead of the delay chain.
+
+``flow/fte_top/clock_balance.tcl`` then reads the partition's clock-pin-to-register
+latency (``max_clock_tree_path`` of pin ``clk``) from its SS Liberty view, 358.5 ps for
+the current layout. It delays every branch by a chain of ``BUFx2`` cells until the mean
+arrival of its registers is within half a buffer of the partitions' registers, which is
+the tap's arrival at the ``clk`` pins plus that latency. The chains took 8 to 11 buffers.
+The registers on both sides of the partition boundary are then clocked together at SS,
+where the routed top has the band registers 7 to 28 ps ahead of the partitions'
+registers. At FF the partition's latency shrinks less than the chains' delay, so the band
+registers run 55 to 71 ps ahead there. Hold repair covers that difference without placing
+a buffer on a path into a partition.
+
+The fabric clock has a local tree at the east end. In shift mode ``scan_clk`` clocks both
+trees through their muxes and every crossing between them is timed, so the fabric tree is
+delayed by 11 ``BUFx2`` cells to the core registers' mean arrival in that mode. The same
+delay stands in the functional mode, where the fabric ports count from the fabric
+registers' own mean. ``scan_clk`` enters at the west edge and reaches the fabric clock mux
+(x = 538 um) through six ``BUFx12f`` buffers along the band. Both reset inputs pass four
+``BUFx2`` cells, because in shift mode they count from the mean clock arrival and their
+release missed removal at the reset synchronizers by up to 61 ps without them.
+
+The flow's clock report of the routed top (``make flow-top-clock-report``,
+``clock_final.txt``, run record "Second top layout: PLL ring, denser grid, shift-mode
+balance") reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - SS
+     - FF
+   * - Partition ``clk`` pins, insertion delay
+     - 330.4 to 345.3 ps
+     - 221.0 to 236.6 ps
+   * - Top core registers, insertion delay
+     - 633.0 to 708.0 ps
+     - 391.0 to 439.9 ps
+   * - Band registers against the partitions' registers, columns 0 to 3
+     - -16.8, -7.9, -27.5, -7.2 ps
+     - -54.7, -60.5, -70.9, -55.4 ps
+   * - Fabric registers, insertion delay
+     - 424.9 to 447.6 ps
+     - 236.7 to 251.4 ps
+   * - Worst core clock pin slew
+     - 114.8 ps
+     - 91.4 ps
+   * - Hold buffers, on paths into a partition
+     - 2,504, none
+     -
+
+Sign-off holds clock pin slew to 60 ps at TT, and one band register's clock pin misses it
+at 77.2 ps (run record "Top sign-off of the second layout").
+
+Power grids and bumps
+~~~~~~~~~~~~~~~~~~~~~
+
+Each core rail may drop 3% (21 mV at 0.7 V). The drop is shared out as 1% (7 mV) inside a
+partition, from its M5 supply pins to its cells, and 2% (14 mV) in the top, from the bumps
+to the partitions' pins and the top's own cells, since the two add. The PLL supply is held
+to 2% (14 mV) across the PLL's pins, counting the ``VDD_PLL`` drop and the ``VSS`` rise at
+the PLL together, because ``VSS`` is shared with the core.
+
+The partition grid (``flow/fte_stream/pdn.tcl``) has the cell rails on M1 and M2 (0.018 um
+wide, one rail of each net every 0.54 um) and VDD and VSS straps on M5, 0.12 um wide at a
+pitch of 5.4 um for each net, which gives 27 straps of each net across the core. The M5
+straps are the block's supply pins, and the top joins them from M6. A macro grid drops the
+M5 straps onto the SRAMs' M4 supply pins. On the workload the partition draws 43.8 mW at
+TT, about 63 mA, or 2.3 mA for each strap.
+
+The top grid (``flow/fte_top/pdn.tcl``) is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 14 44
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - Cell rails in the band
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - Band only, joins the rails to M6
+   * - M6
+     - horizontal
+     - 0.288
+     - 2.7
+     - Crosses the partitions and joins their M5 supply pins
+   * - M7
+     - vertical
+     - 0.544
+     - 2.7
+     - Whole die
+   * - M8
+     - horizontal
+     - 1.6
+     - 8.0
+     - Whole die, cut around the PLL
+   * - M9
+     - vertical
+     - 1.6
+     - 8.0
+     - Aligned to the bumps, block pins of VDD and VSS
+
+The pitch is that of one net. M6 and M7 run at 2.7 um because at 10.8 um each partition
+dropped 5% of the supply through the M6 to M7 vias at its centre rows. The M6 to M7 cuts
+are spaced at 0.34 x 0.08 um and the M8 to M9 cuts at 0.114 um, because pdngen's default
+arrays break the via spacing rules of those layers. ``flow/fte_top/route_prepare.tcl``
+removes the core grid's M5 within 1 um of each partition before detailed routing, where
+a core strap in line with a partition pin left the router 27 shorts it could not clear.
+
+The bump map (``flow/fte_top/bumps.tcl``) is a checkerboard of VDD and VSS micro-bumps at
+40 um pitch with 16 um square pads, 15 columns by 11 rows, the first bump (VSS) centred at
+(32.16, 24.656) um in die coordinates. Every bump of one rail has bumps of the other rail
+on its four sides. The site over the PLL centre, (32.16, 224.656) um, holds two bumps 24
+um apart instead: ``VDD_PLL`` at (32.16, 236.656) um over the PLL's north half and ``VSS``
+at (32.16, 212.656) um over its south half. That gives 81 VDD, 84 VSS and one ``VDD_PLL``
+bump. VDD and VSS straps alternate 4 um apart on M9, so each pad lands on two straps of
+its own net: VDD 6 um west and 2 um east of the pad centre, VSS 2 um west and 6 um east.
+The map is drawn for this die and PLL position, and the grid script stops if the floorplan
+differs. On the workload the top draws 369.9 mW at TT, of which 3.5 mW on ``VDD_PLL``, so
+the core rails carry about 523 mA, or 6.5 mA for each VDD bump on average.
+
+Over the PLL the VDD slots carry five ``VDD_PLL`` straps across the body, which are the
+net's block pins, and the core VDD straps stop 1 um short of it.
+``flow/fte_top/pll_supply.tcl`` runs the five VSS straps across the body and on into the
+core VSS straps of their slots, so the shared ground is joined in metal on M9 right above
+the PLL's M8 ``VSS`` pins, and it cuts the core VDD out of the ring.
+
+The top's drop analysis feeds each net at its bumps, with points every 3.2 um along both
+straps under each pad (810 VDD, 838 VSS and 8 ``VDD_PLL`` points, written by ``make
+top-power-sources``). Feeding every M9 strap would hide the lateral drop in the grid. The
+partition's analysis feeds its 27 M5 straps of each net. The figures are estimates,
+because the SRAM power is taken from abstract figures (see `Budgets`_) and the PLL draws
+the 5 mA of its abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 10 38
+
+   * - Level
+     - Net
+     - Static drop
+     - Limit
+     - Where, run record
+   * - ``fte_stream``
+     - VDD
+     - **1.06%** (7.45 mV)
+     - 1%
+     - ``clkbuf_port_delay_0``, Partition port register tree
+   * - ``fte_stream``
+     - VSS
+     - **1.66%** (11.6 mV)
+     - 1%
+     - same
+   * - ``fte_top``
+     - VDD
+     - 1.78% (12.5 mV)
+     - 2%
+     - ``u_stream0``, Top sign-off of the second layout
+   * - ``fte_top``
+     - VSS
+     - 1.71% (12.0 mV)
+     - 2%
+     - ``u_stream3``, same
+   * - ``fte_top``
+     - ``VDD_PLL``
+     - 0.18% (1.28 mV)
+     - 2%
+     - ``u_pll``, same
+   * - PLL pins
+     - ``VDD_PLL`` drop and ``VSS`` rise
+     - 0.36% (2.55 mV)
+     - 2%
+     - ``make check-pll``, same
+
+The partition misses its 1% at the port tree's delay chain, whose buffers stand stacked
+at one spot. The two levels were analysed apart, each with ideal supplies at its own
+boundary, so no figure measures the sum at one cell. Adding the worst figures of both
+levels gives 2.84% for VDD and 3.37% for VSS, the latter over the 3% of the rail.
+
+Scan chains and lock-up latches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the floorplan, ``flow/lib/scan_swap.tcl`` replaces every plain flop by the LVT scan
+flop ``SDFHx1``, which has the same ``D``, ``CLK`` and ``QN`` pins, joins ``SE`` to
+``scan_en`` and ties ``SI`` low. The reset synchronizers' flops have an asynchronous
+reset, have no scan twin and stay as they are. After global placement,
+``flow/lib/scan_stitch.tcl`` stitches the chains by location. It shares the flops out by x
+into strips of nearly equal length, one strip a chain, and orders each strip north along
+one half and south along the other. Every flop drives its chain from ``QN``, so a chain
+inverts when its bit count is odd. The stitch writes its chain report to
+``build/flow/reports/asap7/LEVEL/VARIANT/scan_chains.rpt``.
+
+The partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``) of 2,685 or 2,686 of
+its 10,742 flops. Every flop is on the one clock root, so no lock-up latch is needed.
+
+The top has sixteen chains with their ports on the west edge. Each one takes a strip of
+the top's 6,323 scan flops (395 or 396) and two consecutive chains of one partition, so it
+holds 5,766 or 5,767 bits. Within a chain the top's flops are grouped by clock tree (core
+or fabric), the two stages of a synchronizer stay together, and no chain ends on a
+synchronizer's first stage. A ``DLLx1`` lock-up latch, transparent while its clock is low,
+stands where a chain changes clock tree and where it enters or leaves a partition. The
+current layout has 54 of them, three or four a chain. Each scan port has a ``BUFx2`` at
+its pin. At 200 MHz a chain of 5,767 bits loads in 28.8 us.
+
+``make scan-sim-stream`` and ``make scan-sim-top`` shift a pattern through every chain of
+the final netlists, and at the top they check that the PLL control pins stay constant.
+Both passed on the current layout (run record "Top sign-off of the second layout"). Two
+timing misses stand on the scan paths in that run. The lock-up latches in front of a
+partition's ``scan_in`` take the band's late clock branch, while the partition's ``clk``
+pin is clocked early from the tap, and seven such paths miss setup by up to 121.3 ps at SS
+in the functional mode. In shift mode 164 endpoints at the FIFO pointer synchronizers'
+first stages miss hold by up to 99.1 ps at SS.
 
 Budgets
 ~~~~~~~
 
 Readout latency
    The requirement allows 8 cycles from an accumulator read in any partition to the
-   top's peak register, and the design uses 7 (see Readout path). The eight
-   partitions deliver 1,024 result bits per cycle along a band four partitions wide.
-   They are summed under each column first, so only 136 bits per column (8 x 17)
-   travel along the band to the pair sums, and 144 bits per pair to the total.
+   top's peak register, and the design uses 7 (see Readout path). ``make check-figures``
+   counts 7 in every partition on the linked final netlists (run record "Top sign-off of
+   the second layout"). The eight partitions deliver 1,024 result bits per cycle along a
+   band four partitions wide. They are summed under each column first, so only 136 bits
+   per column (8 x 17) travel along the band to the pair sums, and 144 bits per pair to
+   the total.
 
 Throughput
    Every partition correlates one offset per cycle, sustained across slots, so a
    search of k slots costs 128k cycles of correlation plus a fixed part for the fill,
    readout, interpolation and report. At 1.125 GHz a slot of 128 offsets takes 114 ns,
-   while a burst lasts 16.7 us at 15.36 Msps.
-
-IR drop
-   Each core rail may drop 3% (21 mV at 0.7 V). The drop is shared out as 1% inside a
-   partition and 2% in the top, since the two add. The PLL supply is held to 2%
-   (14 mV) across its pins, counting the ``VDD_PLL`` drop and the ``VSS`` rise at the
-   PLL together, because ``VSS`` is shared with the core. The PLL draws 5 mA (3.5 mW).
+   while a burst lasts 16.7 us at 15.36 Msps. The workload run measures 1.008 cycles per
+   offset at the top (runs/signoff.csv, from the run record "Top sign-off of the second
+   layout").
 
 SRAM power
    A ``fakeram_256x128`` is taken at 2.0 mW and a ``fakeram_256x64`` at 1.2 mW, added to
@@ -490,7 +863,9 @@ SRAM power
 
 Vt mix
    Flops and clock buffers are LVT. SLVT is used on paths that need it, at most 28% of
-   the cells, and LVT is unrestricted.
+   the cells, and LVT is unrestricted. ``make check-figures`` counts 4.1% SLVT in the
+   partition, 6.1% in the top and 4.2% in the whole design (run record "Top sign-off of
+   the second layout").
 
 Partition port budget
 ---------------------
@@ -498,9 +873,9 @@ Partition port budget
 Every partition port is registered inside the partition, and on the other side of the
 boundary it is driven or taken by a band register under the partition's own column.
 The path outside the partition is therefore the same short run from the band across
-the pin edge in every placement. The south row is mirrored in x only (MX), so its pin
-edge faces the band just as the north row's does, and one budget set holds for all
-eight placements.
+the pin edge in every placement. The south row is mirrored about the x axis (MX), so
+its pin edge faces the band just as the north row's does, and one budget set holds for
+all eight placements.
 
 The budget gives each side 400 ps of the 888.9 ps period. Outside, that covers the band
 register's clock-to-output time and the channel wire to the pin, or the wire from the
