@@ -84,7 +84,7 @@ fourstate-selftest:
 # finished against its ECO views. Every step runs whatever the one before gave, and the summary
 # names the failures.
 SIGNOFF_STEPS ?= flow-stream-final flow-stream-abstract flow-stream-eco-steps flow-stream-eco-views signoff-stream \
-	flow-top-final flow-top-eco-steps signoff-top handoff signoff-scan-sim signoff-checks
+	flow-top-final flow-top-eco-steps signoff-top signoff-scan-sim signoff-checks handoff
 signoff:
 	tests/run_ci.sh $(SIGNOFF_STEPS)
 

@@ -15,4 +15,5 @@ repository's ``runs`` folder.
    interface
    arithmetic
    integration
+   handoff
    design_review
