@@ -218,7 +218,7 @@ flow-stream-steps:
 # Partition: ECO on the routed database (hold, slew and the port tree's delay chain), finished
 # in a variant of its own that sign-off reads
 FLOW_ECO_VARIANT = $(FLOW_VARIANT)-eco
-FLOW_ECO_HOLD_MARGIN ?= 10
+FLOW_ECO_HOLD_MARGIN ?= 8
 FLOW_STREAM_ECO_RESULTS = $(FLOW_WORK)/results/asap7/fte_stream/$(FLOW_ECO_VARIANT)
 .PHONY: flow-stream-eco flow-stream-eco-steps
 flow-stream-eco: flow-stream-final

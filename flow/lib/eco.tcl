@@ -143,11 +143,73 @@ proc eco_legalize {snapshot} {
       lappend locked $inst
     }
   }
+  set_placement_padding -global -left 1 -right 1
   detailed_placement
+  set_placement_padding -global -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+}
+
+# Unroute every net of the cells within 3 um of an instance
+proc eco_unroute_around {inst} {
+  set block [ord::get_db_block]
+  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+  set box [$inst getBBox]
+  set nets {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach || \
+        [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [dict size $nets] nets around [$inst getName] unrouted"
+}
+
+# Detailed routing. A pin that the router finds without an access point (DRT-1231) stops it,
+# also on nets that were not touched: the nets around that pin are unrouted and routing starts
+# again, up to three times.
+proc eco_detailed_route {arguments} {
+  set block [ord::get_db_block]
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      return
+    }
+    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    after 2000
+    set pins {}
+    if {[file exists $log]} {
+      set handle [open $log]
+      foreach line [split [read $handle] "\n"] {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+          lappend pins $pin
+        }
+      }
+      close $handle
+    }
+    if {[llength $pins] == 0} {
+      error "eco.tcl: detailed routing stopped with DRT-1231, and no pin is named in $log"
+    }
+    set pin [lindex $pins end]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco.tcl: no instance for $pin"
+    }
+    puts "eco: attempt $attempt stopped at $pin without an access point"
+    eco_unroute_around $inst
+  }
 }
 
 # Route the touched nets again, fill and write the database
@@ -176,7 +238,7 @@ proc eco_route_and_write {touched} {
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend arguments -or_seed $::env(OR_SEED)
   }
-  detailed_route {*}$arguments
+  eco_detailed_route $arguments
 
   filler_placement $::env(FILL_CELLS)
   global_connect
