@@ -34,6 +34,48 @@ def cut_spef(source, target):
     say(f"dropped {dropped} of {nets} nets from {source} into {target}")
 
 
+def drop_net(source, target):
+    """Drop the parasitics of the first net that joins one cell output to cell inputs."""
+    names = {}
+    kept = []
+    dropped = None
+    section = []
+    in_map = False
+    with source.open() as spef:
+        for line in spef:
+            if line.startswith("*NAME_MAP"):
+                in_map = True
+            elif in_map and line.startswith("*D_NET"):
+                in_map = False
+            elif in_map:
+                fields = line.split()
+                if len(fields) == 2:
+                    names[fields[0]] = fields[1]
+            if section:
+                section.append(line)
+                if not line.startswith("*END"):
+                    continue
+                connections = [entry.split() for entry in section if entry.startswith(("*I ", "*P "))]
+                drivers = [entry for entry in connections if entry[0] == "*I" and entry[2] == "O"]
+                loads = [entry for entry in connections if entry[0] == "*I" and entry[2] == "I"]
+                ports = [entry for entry in connections if entry[0] == "*P"]
+                if dropped is None and len(drivers) == 1 and loads and not ports:
+                    net = section[0].split()[1]
+                    instance, pin = drivers[0][1].rsplit(":", 1)
+                    dropped = (names.get(net, net), names.get(instance, instance) + "/" + pin, len(loads))
+                else:
+                    kept.extend(section)
+                section = []
+            elif line.startswith("*D_NET"):
+                section = [line]
+            else:
+                kept.append(line)
+    if dropped is None:
+        sys.exit(f"doctor: {source} has no net from one cell output to cell inputs")
+    target.write_text("".join(kept))
+    say(f"dropped net {dropped[0]} (driver {dropped[1]}, {dropped[2]} loads) from {source} into {target}")
+
+
 def fast_clock(source, target):
     """Set the core clock to 300 ps."""
     text = source.read_text()
@@ -74,13 +116,13 @@ def raise_ground(source, target):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["spef", "sdc", "voltage"])
+    parser.add_argument("fault", choices=["spef", "net", "sdc", "voltage"])
     parser.add_argument("source", type=pathlib.Path)
     parser.add_argument("target", type=pathlib.Path)
     arguments = parser.parse_args()
     if arguments.fault != "voltage" and not arguments.source.is_file():
         sys.exit(f"doctor: cannot read {arguments.source}")
-    {"spef": cut_spef, "sdc": fast_clock, "voltage": raise_ground}[arguments.fault](
+    {"spef": cut_spef, "net": drop_net, "sdc": fast_clock, "voltage": raise_ground}[arguments.fault](
         arguments.source, arguments.target
     )
 

@@ -16,6 +16,23 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 
+# Find a routed signal net that does not touch the PLL
+proc foreign_net {block} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set on_pll 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] eq "u_pll"} {
+        set on_pll 1
+      }
+    }
+    if {!$on_pll && ([$net getWire] ne "NULL" || [llength [$net getGuides]] > 0)} {
+      return $net
+    }
+  }
+  return ""
+}
+
 switch -- $fault {
   ring {
     # Put one logic cell in the PLL ring and one on its body
@@ -38,20 +55,7 @@ switch -- $fault {
     say "planted cells: [$ring_cell getName] in the ring, [$body_cell getName] on the body"
 
     # Route one net that is not the PLL's across the body, as a wire or as a guide
-    set victim ""
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      set on_pll 0
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] getName] eq "u_pll"} {
-          set on_pll 1
-        }
-      }
-      if {!$on_pll && ([$net getWire] ne "NULL" || [llength [$net getGuides]] > 0)} {
-        set victim $net
-        break
-      }
-    }
+    set victim [foreign_net $block]
     set layer [[$db getTech] findLayer M4]
     set y [expr {([$body yMin] + [$body yMax]) / 2}]
     if {$victim eq ""} {
@@ -70,6 +74,37 @@ switch -- $fault {
       $box init [$body xMin] [expr {$y - 200}] [$body xMax] [expr {$y + 200}]
       odb::dbGuide_create $victim $layer $layer $box false
       say "planted guide: [$victim getName] across the body on M4"
+    }
+  }
+  ring-wire -
+  ring-via {
+    # Add a wire segment or a via of a foreign net in the ring west of the body, clear of it
+    set body [[$block findInst u_pll] getBBox]
+    set victim [foreign_net $block]
+    if {$victim eq "" || [$victim getWire] eq "NULL"} {
+      error "doctor.tcl: the database has no routed signal net to doctor"
+    }
+    set tech [$db getTech]
+    set x [expr {[$body xMin] - round(5 * $micron)}]
+    set y [expr {([$body yMin] + [$body yMax]) / 2}]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$victim getWire]
+    if {$fault eq "ring-wire"} {
+      $encoder newPath [$tech findLayer M4] ROUTED
+      $encoder addPoint [expr {$x - round(2 * $micron)}] $y
+      $encoder addPoint [expr {$x + round(2 * $micron)}] $y
+      $encoder end
+      say "planted ring wire: [$victim getName] on M4 from 7 to 3 um west of the body"
+    } else {
+      set via [$tech findVia VIA45]
+      if {$via eq "NULL"} {
+        error "doctor.tcl: the technology has no via VIA45"
+      }
+      $encoder newPath [$tech findLayer M4] ROUTED
+      $encoder addPoint $x [expr {$y + round(5 * $micron)}]
+      $encoder addTechVia $via
+      $encoder end
+      say "planted ring via: [$victim getName] VIA45 5 um west of the body"
     }
   }
   slvt {

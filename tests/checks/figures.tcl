@@ -221,13 +221,101 @@ if {$level eq "flat"} {
   set sdc [readable "SDC" [setting CHECK_SDC]]
   set spef [readable "SPEF" [setting CHECK_SPEF]]
   set ::clock_tree_built 1
+
+  # Hold back the driving cell of the partition's clock port while its port registers are
+  # timed, as the partition's abstract is written. At the top the clk pin is driven by the
+  # top's tree, whose delay is already in the arrival there.
+  set clock_drives {}
+  if {$level eq "fte_stream"} {
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {
+      set clock_ports {}
+      foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+          lappend clock_ports [get_full_name $source]
+        }
+      }
+      set options [lrange $args 0 end-1]
+      set data_ports {}
+      foreach port [lindex $args end] {
+        if {[get_full_name $port] in $clock_ports} {
+          lappend ::clock_drives [list $options $port]
+        } else {
+          lappend data_ports $port
+        }
+      }
+      if {[llength $data_ports] > 0} {
+        sdc_set_driving_cell {*}$options $data_ports
+      }
+    }
+  }
   if {[catch {read_sdc $sdc} message]} {
     stop "read_sdc $sdc: $message"
+  }
+  if {$level eq "fte_stream"} {
+    rename set_driving_cell {}
+    rename sdc_set_driving_cell set_driving_cell
   }
   if {[catch {read_spef $spef} message]} {
     stop "read_spef $spef: $message"
   }
   say "parasitics from $spef"
+  set tag [dict get {slow SS fast FF} $corner]
+
+  if {$level eq "fte_stream"} {
+    # Find the port registers: the ends of paths from the data inputs and the starts of
+    # paths to the outputs, as for the partition's port budgets
+    set clock_pin_of {}
+    foreach pin [all_registers -clock_pins] {
+      if {[string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
+      }
+    }
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+      if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] eq "X"} {
+        lappend inputs $port
+      }
+    }
+    set port_registers {}
+    foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+      set name [get_full_name [get_cells -quiet -of_objects $pin]]
+      if {[dict exists $clock_pin_of $name]} {
+        dict set port_registers $name [dict get $clock_pin_of $name]
+      }
+    }
+    if {[dict size $port_registers] == 0} {
+      stop "no register on a port path"
+    }
+
+    # Take the port registers' insertion from the clk port without its driving cell
+    set values {}
+    dict for {name pin} $port_registers {
+      lappend values [get_property $pin arrival_max_rise]
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    figure clock-$level-core_clk-port-registers-$corner [format "%d pins, insertion delay %.1f to %.1f ps (mean %.1f), skew %.1f ps at %s, clk port without its driving cell" \
+      [llength $values] $low $high $mean [expr {$high - $low}] $tag]
+    set handle [open $out/port_registers_${level}_$corner.txt w]
+    puts $handle [format "pins %d min %.2f mean %.2f max %.2f" [llength $values] $low $mean $high]
+    close $handle
+
+    # Put the driving cell back, and read the parasitics again, since a drive set after
+    # read_spef is not timed until they are
+    if {[llength $clock_drives] == 0} {
+      stop "the SDC sets no driving cell on a clock port"
+    }
+    foreach drive $clock_drives {
+      lassign $drive options port
+      set_driving_cell {*}$options $port
+      say "driving cell on [get_full_name $port] held back for the port registers: $options"
+    }
+    if {[catch {read_spef $spef} message]} {
+      stop "read_spef $spef: $message"
+    }
+  }
 
   # Count the register clock pins that a clock buffer drives, which are few before the tree
   set driven 0
@@ -249,11 +337,18 @@ if {$level eq "flat"} {
     "$driven of $sinks register clock pins driven by clock buffers (at least half after the tree)"
 
   # Take insertion delay and skew from the late rising arrival at every register clock pin
-  set tag [dict get {slow SS fast FF} $corner]
   array unset arrivals
+  set partition_pins {}
   foreach pin [all_registers -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    set kind [expr {[string match *_ASAP7_75t_* $cell] ? "registers" : "macros"}]
+    if {[string match *_ASAP7_75t_* $cell]} {
+      set kind registers
+    } elseif {$cell eq "fte_stream"} {
+      set kind partition-clk-pins
+      lappend partition_pins $pin
+    } else {
+      set kind macros
+    }
     foreach clock [get_property $pin clocks] {
       set arrival [get_property $pin arrival_max_rise]
       if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
@@ -272,6 +367,27 @@ if {$level eq "flat"} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     figure clock-$level-$clock-$kind-$corner [format "%d pins, insertion delay %.1f to %.1f ps (mean %.1f), skew %.1f ps at %s" \
       [llength $values] $low $high $mean [expr {$high - $low}] $tag]
+  }
+
+  if {$level eq "fte_top"} {
+    # Add the partition's own insertion to its port registers, from the partition's netlist
+    # timed alone at this corner, to the arrival at each partition's clk pin
+    set insertion_file [readable "partition port register insertion" [setting CHECK_STREAM_PORT_REGISTERS]]
+    set handle [open $insertion_file]
+    set line [gets $handle]
+    close $handle
+    if {![regexp {^pins (\d+) min (\S+) mean (\S+) max (\S+)$} $line -> count inner_low inner_mean inner_high]} {
+      stop "cannot read $insertion_file: $line"
+    }
+    if {[llength $partition_pins] != 8} {
+      stop "expected the clk pins of 8 partitions, found [llength $partition_pins]"
+    }
+    set values [lmap pin $partition_pins {get_property $pin arrival_max_rise}]
+    set low [expr {[tcl::mathfunc::min {*}$values] + $inner_low}]
+    set high [expr {[tcl::mathfunc::max {*}$values] + $inner_high}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values] + $inner_mean}]
+    figure clock-$level-core_clk-partition-port-registers-$corner [format "%d pins, insertion delay %.1f to %.1f ps (mean %.1f), skew %.1f ps at %s, with %.1f to %.1f ps inside the partition" \
+      [expr {8 * $count}] $low $high $mean [expr {$high - $low}] $tag $inner_low $inner_high]
   }
 }
 

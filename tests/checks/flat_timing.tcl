@@ -130,22 +130,91 @@ foreach partition $partitions {
   }
 }
 
-# Count drivers without parasitics
+# List the drivers without parasitics
 sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || \
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  stop "cannot read report_parasitic_annotation: $annotation"
-}
-set annotation_file $out/flat_${corner}.unannotated.txt
-sta::redirect_file_begin $annotation_file
 report_parasitic_annotation -report_unannotated
-sta::redirect_file_end
+set annotation [sta::redirect_string_end]
+set section ""
+set listed(unannotated) {}
+set listed(partial) {}
+set bare_loads {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> found(unannotated)]} {
+    set section unannotated
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> found(partial)]} {
+    set section partial
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+    lappend listed($section) $name
+  } elseif {[regexp {^  (\S+)$} $line -> name] && $section eq "partial"} {
+    lappend bare_loads $name
+  } elseif {[string trim $line] ne ""} {
+    stop "cannot read report_parasitic_annotation: $line"
+  }
+}
+foreach section {unannotated partial} {
+  if {![info exists found($section)] || $found($section) != [llength $listed($section)]} {
+    stop "report_parasitic_annotation lists [llength $listed($section)] $section drivers against its own count"
+  }
+}
+
+# A driver whose net reaches no load carries no wire and needs no parasitics. These are the
+# tree builder's load cells, whose outputs are left open, and input ports that nothing reads.
+proc has_load {pin} {
+  set iterator [$pin connected_pin_iterator]
+  set loaded 0
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other ne $pin && [$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      set loaded 1
+      break
+    }
+  }
+  $iterator finish
+  return $loaded
+}
+
+set open_outputs {}
+set unread_ports {}
+set missing {}
+foreach name $listed(unannotated) {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    stop "report_parasitic_annotation lists $name, which is not a pin or port"
+  }
+  if {[has_load $pin]} {
+    lappend missing $name
+  } elseif {[$pin is_top_level_port]} {
+    lappend unread_ports $name
+  } else {
+    lappend open_outputs $name
+  }
+}
+set unannotated [llength $missing]
+set partial [llength $listed(partial)]
+set loadless [expr {[llength $open_outputs] + [llength $unread_ports]}]
+
+# Write the lists
+set annotation_file $out/flat_${corner}.unannotated.txt
+set handle [open $annotation_file w]
+foreach {title names} [list "Drivers with a load and no parasitics" $missing \
+    "Drivers partly annotated" $listed(partial) \
+    "Cell outputs without a load" $open_outputs \
+    "Input ports that nothing reads" $unread_ports] {
+  puts $handle "$title: [llength $names]"
+  foreach name $names {
+    puts $handle "  $name"
+  }
+}
+close $handle
+
+say "$loadless drivers without parasitics reach no load and need none: [llength $open_outputs] cell outputs\
+  ([join [lrange $open_outputs 0 2] {, }] ...) and [llength $unread_ports] input ports\
+  ([join [lrange $unread_ports 0 2] {, }] ...)"
 if {$unannotated > 0 || $partial > 0} {
-  fail unannotated "$unannotated drivers without parasitics, $partial partly annotated (list in $annotation_file)"
+  fail unannotated "$unannotated drivers with a load have no parasitics, $partial are partly annotated\
+    with [llength $bare_loads] loads bare ([join [lrange [concat $missing $listed(partial)] 0 4] {, }] ..., list in $annotation_file)"
 } else {
-  say "PASS annotation: every driver has parasitics"
+  say "PASS annotation: every driver with a load has parasitics"
 }
 
 # Name the level at each end of a path
@@ -210,7 +279,7 @@ set summary [format "%s at %s: worst %.1f ps, total negative %.1f ps, %d failing
 # Write the summary and the worst paths
 set handle [open $out/flat_${corner}.summary.txt w]
 puts $handle $summary
-puts $handle "drivers without parasitics: $unannotated, partly annotated: $partial"
+puts $handle "drivers with a load and no parasitics: $unannotated, partly annotated: $partial, without a load: $loadless"
 foreach line $clock_lines {
   puts $handle $line
 }

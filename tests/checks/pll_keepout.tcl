@@ -99,8 +99,8 @@ foreach inst [$block getInsts] {
   }
 }
 check ring-cells [expr {[llength $in_ring] == 0}] \
-  "[llength $in_ring] cells within $ring_width um of the PLL [lrange $in_ring 0 4]"
-check body-cells [expr {[llength $over_body] == 0}] "[llength $over_body] cells over the PLL body [lrange $over_body 0 4]"
+  "[llength $in_ring] cells within $ring_width um of the PLL [join [lrange $in_ring 0 4] {, }]"
+check body-cells [expr {[llength $over_body] == 0}] "[llength $over_body] cells over the PLL body [join [lrange $over_body 0 4] {, }]"
 
 # Collect the PLL's own nets: those on its pins, and those joined to them through buffers
 # and inverters, such as the reference from its port buffer
@@ -170,10 +170,13 @@ proc net_shapes {net routing command} {
       while {[$iterator getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
         if {[$shape isVia]} {
-          # Judge a via by its outline, on the lower of its layers
+          # Judge a via by its outline, the box around all of its layers
           set via [$shape getTechVia]
-          set via_layer [expr {$via eq "NULL" ? "via" : [[$via getBottomLayer] getName]}]
-          {*}$command [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $via_layer
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set via_name [expr {$via eq "NULL" ? "via" : "via [$via getName]"}]
+          {*}$command [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $via_name
         } else {
           {*}$command [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [[$shape getTechLayer] getName]
         }
@@ -275,9 +278,9 @@ if {$routing eq "none"} {
   set body_lines [listing $body_hits]
   set foreign_lines [listing $foreign]
   check body-routing [expr {[dict size $body_hits] == 0}] \
-    "[dict size $body_hits] signal nets routed over the PLL body ($routing) [lrange $body_lines 0 4]"
+    "[dict size $body_hits] signal nets routed over the PLL body ($routing) [join [lrange $body_lines 0 4] {, }]"
   check ring-routing [expr {[dict size $foreign] == 0}] \
-    "[dict size $foreign] nets other than the PLL's cross the ring, [expr {[dict size $ring_hits] - [dict size $foreign]}] PLL nets do ($routing) [lrange $foreign_lines 0 4]"
+    "[dict size $foreign] nets other than the PLL's cross the ring, [expr {[dict size $ring_hits] - [dict size $foreign]}] PLL nets do ($routing) [join [lrange $foreign_lines 0 4] {, }]"
 }
 
 # Check supply shapes: only VDD_PLL and VSS over the body and in the ring
@@ -302,9 +305,9 @@ foreach net [$block getNets] {
   }
 }
 check body-supply [expr {[dict size $supply_body] == 0}] \
-  "[dict size $supply_body] supply nets other than VDD_PLL and VSS over the PLL body [listing $supply_body]"
+  "[dict size $supply_body] supply nets other than VDD_PLL and VSS over the PLL body [join [listing $supply_body] {, }]"
 check ring-supply [expr {[dict size $supply_ring] == 0}] \
-  "[dict size $supply_ring] supply nets other than VDD_PLL and VSS in the ring [listing $supply_ring]"
+  "[dict size $supply_ring] supply nets other than VDD_PLL and VSS in the ring [join [listing $supply_ring] {, }]"
 
 # Get the voltage files of both nets at the PLL
 set budget [expr {$pll_supply * $pll_budget_pct / 100.0}]
