@@ -218,7 +218,12 @@ flow-stream-steps:
 # Partition: ECO on the routed database (hold, slew and the port tree's delay chain), finished
 # in a variant of its own that sign-off reads
 FLOW_ECO_VARIANT = $(FLOW_VARIANT)-eco
-FLOW_ECO_HOLD_MARGIN ?= 8
+# The partition's hold margin stays small: 397 hold buffers in the correlator's shadow lines
+# left pins that the router could not reach (DRT-1231) on two D inputs there, which the file
+# of kept pins names
+FLOW_STREAM_ECO_HOLD_MARGIN ?= 3
+FLOW_STREAM_ECO_KEEP_PINS ?= flow/fte_stream/eco_keep_pins.txt
+FLOW_TOP_ECO_HOLD_MARGIN ?= 8
 FLOW_STREAM_ECO_RESULTS = $(FLOW_WORK)/results/asap7/fte_stream/$(FLOW_ECO_VARIANT)
 .PHONY: flow-stream-eco flow-stream-eco-steps
 flow-stream-eco: flow-stream-final
@@ -230,7 +235,8 @@ flow-stream-eco-steps:
 	mkdir -p $(FLOW_STREAM_ECO_RESULTS)
 	$(FLOW_ORFS_STREAM) run RUN_SCRIPT=flow/fte_stream/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_LIB=$(CURDIR)/flow/lib \
 	  FLOW_ECO_ODB=$(FLOW_STREAM_RESULTS)/6_final.odb FLOW_ECO_SPEF=$(FLOW_STREAM_RESULTS)/6_final.spef \
-	  FLOW_ECO_SDC=$(FLOW_STREAM_SDC) FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
+	  FLOW_ECO_SDC=$(FLOW_STREAM_SDC) FLOW_ECO_HOLD_MARGIN=$(FLOW_STREAM_ECO_HOLD_MARGIN) \
+	  FLOW_ECO_KEEP_PINS=$(FLOW_STREAM_ECO_KEEP_PINS) \
 	  FLOW_ECO_OUT=$(abspath $(FLOW_STREAM_ECO_RESULTS))/6_1_fill.odb
 	cp $(FLOW_STREAM_RESULTS)/6_final.sdc $(FLOW_STREAM_ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_STREAM_RESULTS)/5_route.sdc $(FLOW_STREAM_ECO_RESULTS)/5_route.sdc

@@ -91,7 +91,7 @@ flow-top-eco-steps:
 flow-top-eco-run:
 	$(FLOW_ORFS_TOP_LATE) run RUN_SCRIPT=flow/fte_top/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_LIB=$(CURDIR)/flow/lib \
 	  FLOW_ECO_ODB=$(FLOW_TOP_RESULTS)/6_final.odb FLOW_ECO_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef \
-	  FLOW_ECO_SDC=constraints/fte_top_shift.sdc FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
+	  FLOW_ECO_SDC=constraints/fte_top_shift.sdc FLOW_ECO_HOLD_MARGIN=$(FLOW_TOP_ECO_HOLD_MARGIN) \
 	  FLOW_ECO_OUT=$(abspath $(FLOW_TOP_ECO_RESULTS))/6_1_fill.odb
 
 # Routed timing of the ECO result in both modes

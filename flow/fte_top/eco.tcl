@@ -59,18 +59,17 @@ foreach latch [$block getInsts] {
     beside [$partition getName]/[[$target getMTerm] getName], clocked from [$clock_net getName] by ${name}_clock instead of $old"
 }
 
-# Move the clock mux and PLL clamp cells that lie outside the PLL-side fence back into it. The
-# region had no group, so the legalizer never held them to it, and the clamp sat 410 um east.
+# Move the members of the PLL-side fence (the clock mux and PLL clamp cells of the netlist) that
+# lie outside it back into it. The region had no group, so the legalizer never held them to it,
+# and the clamp sat 410 um east. The clock trunk buffers under the mux's name are not members.
 set region [$block findRegion pll_side]
 if {$region eq "NULL"} {
   error "eco.tcl: region pll_side is missing"
 }
-set fence [lindex [$region getBoxes] 0]
+set fence [lindex [$region getBoundaries] 0]
 set row [expr {round(0.27 * $micron)}]
 set slot 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(u_core_clk_mux|u_pll_clamp)[./]} [$inst getName]]} continue
-  if {[regexp {[./](place|rebuffer|split|clone|wire|max_cap|hold)[^./]*$} [$inst getName]]} continue
+foreach inst [$region getRegionInsts] {
   set box [$inst getBBox]
   if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] && \
       [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} continue
@@ -109,6 +108,50 @@ foreach inst [$block getInsts] {
   dict set resized [$driver getName] 1
   eco_note [format "clock driver %s %s -> %s for %s/CLK at %.1f ps" [$driver getName] $master \
     [dict get $upsize $master] [$inst getName] $slew]
+}
+
+# Delay the scan clock's leg into the fabric clock mux while shift-mode hold improves. After
+# routing, the fabric tree reached the FIFO pointer synchronizers about 100 ps ahead of the core
+# tree, and only shift mode, where scan_clk takes this leg, sees it.
+proc eco_worst_hold {} {
+  set worst 1e9
+  foreach corner $::env(CORNERS) {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12)}]
+  }
+  return $worst
+}
+set mux [$block findInst u_fabric_clk_mux/u_clock_select]
+if {$mux eq "NULL"} {
+  error "eco.tcl: no fabric clock mux"
+}
+set leg [$mux findITerm B1]
+lassign [$leg getAvgXY] found leg_x leg_y
+set worst [eco_worst_hold]
+puts [format "eco: shift-mode hold %.1f ps before the fabric scan leg delay" $worst]
+for {set stage 0} {$stage < 16} {incr stage} {
+  set feed [$leg getNet]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$feed getName] \
+    -load_pins [sta::find_pin "[$mux getName]/B1"] \
+    -location [list [expr {double($leg_x) / $micron}] [expr {double($leg_y) / $micron - 1.08 * ($stage + 1)}]] \
+    -buffer_name fabric_scan_delay${stage}_ -net_name fabric_scan_delay${stage}_
+  set delayed [$leg getNet]
+  set buffer ""
+  foreach iterm [$delayed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set now [eco_worst_hold]
+  if {$now < $worst + 1.0} {
+    $leg disconnect
+    $leg connect $feed
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed
+    puts [format "eco: a further stage gave %.1f ps; %d stages kept" $now $stage]
+    break
+  }
+  set worst $now
+  eco_note [format "fabric scan leg delay stage %s, shift-mode hold %.1f ps" [$buffer getName] $worst]
 }
 
 # Repair slew, then hold in shift mode

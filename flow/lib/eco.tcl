@@ -126,6 +126,36 @@ proc eco_touched_nets {snapshot} {
 
 # Hold and slew repair at both corners
 proc eco_repair {hold_margin slew_margin cap_margin} {
+  # Leave the nets of pins that the router could not reach after an earlier ECO untouched
+  # (FLOW_ECO_KEEP_PINS names a file of them, one a line)
+  set block [ord::get_db_block]
+  set pins {}
+  if {[env_var_exists_and_non_empty FLOW_ECO_KEEP_PINS]} {
+    set handle [open $::env(FLOW_ECO_KEEP_PINS)]
+    foreach line [split [read $handle] "\n"] {
+      set line [string trim $line]
+      if {$line ne "" && ![string match #* $line]} {
+        lappend pins $line
+      }
+    }
+    close $handle
+  }
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
+      error "eco.tcl: no pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    $net setDoNotTouch 1
+
+    # Keep new cells 3 um away from the pin's cell as well
+    set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+    set box [$inst getBBox]
+    lappend ::eco_keep_blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $reach}] \
+      [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    puts "eco: net [$net getName] of $pin left as routed, new cells kept 3 um from [$inst getName]"
+  }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 }
@@ -146,69 +176,33 @@ proc eco_legalize {snapshot} {
   set_placement_padding -global -left 1 -right 1
   detailed_placement
   set_placement_padding -global -left 0 -right 0
+  foreach blockage [expr {[info exists ::eco_keep_blockages] ? $::eco_keep_blockages : {}}] {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
 }
 
-# Unroute every net of the cells within 3 um of an instance
-proc eco_unroute_around {inst} {
-  set block [ord::get_db_block]
-  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
-  set box [$inst getBBox]
-  set nets {}
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach || \
-        [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: [dict size $nets] nets around [$inst getName] unrouted"
-}
-
-# Detailed routing. A pin that the router finds without an access point (DRT-1231) stops it,
-# also on nets that were not touched: the nets around that pin are unrouted and routing starts
-# again, up to three times.
+# Detailed routing. A pin that the router finds without an access point (DRT-1231) stops it;
+# the pin is named, so that the next ECO can leave its net alone (FLOW_ECO_KEEP_PINS).
+# Unrouting the nets around such a pin and routing again left 964 spacing faults on the
+# gated trees' double-spaced root nets.
 proc eco_detailed_route {arguments} {
-  set block [ord::get_db_block]
-  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} {
-      return
-    }
-    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
-      error $message
-    }
+  if {[catch {detailed_route {*}$arguments} message]} {
+    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
     after 2000
-    set pins {}
     if {[file exists $log]} {
       set handle [open $log]
       foreach line [split [read $handle] "\n"] {
         if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-          lappend pins $pin
+          puts "eco: no access point on $pin; add it to FLOW_ECO_KEEP_PINS"
         }
       }
       close $handle
     }
-    if {[llength $pins] == 0} {
-      error "eco.tcl: detailed routing stopped with DRT-1231, and no pin is named in $log"
-    }
-    set pin [lindex $pins end]
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco.tcl: no instance for $pin"
-    }
-    puts "eco: attempt $attempt stopped at $pin without an access point"
-    eco_unroute_around $inst
+    error $message
   }
 }
 
@@ -234,6 +228,8 @@ proc eco_route_and_write {touched} {
   set arguments [list -output_drc $::env(FLOW_ECO_OUT).drc.rpt -verbose 1]
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  } else {
+    lappend arguments -droute_end_iter 30
   }
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend arguments -or_seed $::env(OR_SEED)
