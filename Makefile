@@ -83,7 +83,7 @@ fourstate-selftest:
 # views and the project's own scripts. The top is built against the partition's routed views and
 # finished against its ECO views. Every step runs whatever the one before gave, and the summary
 # names the failures.
-SIGNOFF_STEPS ?= flow-stream-final flow-stream-abstract flow-stream-eco-steps flow-stream-eco-views signoff-stream \
+SIGNOFF_STEPS ?= flow-stream-final flow-stream-abstract flow-stream-eco-reroute flow-stream-eco-views signoff-stream \
 	flow-top-final flow-top-eco-steps signoff-top signoff-scan-sim signoff-checks handoff
 signoff:
 	tests/run_ci.sh $(SIGNOFF_STEPS)

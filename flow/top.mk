@@ -88,10 +88,16 @@ flow-top-eco-steps:
 	  FLOW_STEPS='do-6_report do-6_final.sdc do-gds'
 	$(MAKE) --no-print-directory flow-top-eco-timing FLOW_VARIANT=$(FLOW_ECO_VARIANT)
 
+FLOW_TOP_ECO_GUARD_PS ?= 150
 flow-top-eco-run:
+	$(FLOW_ORFS_TOP_LATE) run RUN_SCRIPT=flow/fte_top/eco_guard.tcl RUN_LOG_NAME_STEM=eco_guard FLOW_LIB=$(CURDIR)/flow/lib \
+	  FLOW_ECO_ODB=$(FLOW_TOP_RESULTS)/6_final.odb FLOW_ECO_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef \
+	  FLOW_ECO_SDC=$(FLOW_TOP_SDC) FLOW_ECO_GUARD_PS=$(FLOW_TOP_ECO_GUARD_PS) \
+	  FLOW_ECO_GUARD_OUT=$(abspath $(FLOW_TOP_ECO_RESULTS))/eco_guard.txt FLOW_ECO_OUT=unused
 	$(FLOW_ORFS_TOP_LATE) run RUN_SCRIPT=flow/fte_top/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_LIB=$(CURDIR)/flow/lib \
 	  FLOW_ECO_ODB=$(FLOW_TOP_RESULTS)/6_final.odb FLOW_ECO_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef \
 	  FLOW_ECO_SDC=constraints/fte_top_shift.sdc FLOW_ECO_HOLD_MARGIN=$(FLOW_TOP_ECO_HOLD_MARGIN) \
+	  FLOW_ECO_GUARD=$(abspath $(FLOW_TOP_ECO_RESULTS))/eco_guard.txt \
 	  FLOW_ECO_OUT=$(abspath $(FLOW_TOP_ECO_RESULTS))/6_1_fill.odb
 
 # Routed timing of the ECO result in both modes

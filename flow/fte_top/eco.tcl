@@ -154,7 +154,32 @@ for {set stage 0} {$stage < 16} {incr stage} {
   eco_note [format "fabric scan leg delay stage %s, shift-mode hold %.1f ps" [$buffer getName] $worst]
 }
 
-# Repair slew, then hold in shift mode
+# Repair slew and capacitance on estimated parasitics, since a moved cell's nets still carry
+# their old extracted wires (the clamp's inputs came out at 1.5 ns of slew). The test inputs
+# and the PLL's lock are freed, since repair skips a net under case analysis.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_pins u_pll/lock]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_pins u_pll/lock]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(FLOW_ECO_SPEF)
+}
+
+# Repair hold in shift mode, off the nets that bind the functional setup
+set guarded 0
+set handle [open $::env(FLOW_ECO_GUARD)]
+foreach line [split [read $handle] "\n"] {
+  if {$line eq "" || [string match #* $line]} continue
+  set net [$block findNet $line]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+    incr guarded
+  }
+}
+close $handle
+puts "eco: $guarded nets that bind the functional setup left out of hold repair"
 eco_repair $::env(FLOW_ECO_HOLD_MARGIN) $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 eco_legalize $snapshot
 set touched [eco_touched_nets $snapshot]

@@ -212,6 +212,19 @@ proc eco_route_and_write {touched} {
     puts "eco: trial, [llength $touched] touched nets left unrouted and nothing written"
     return
   }
+
+  # Unroute every signal net for a full route by the flow's own steps
+  if {[env_var_equals FLOW_ECO_REROUTE 1]} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+    write_db $::env(FLOW_ECO_OUT)
+    puts "eco: $::eco_changes changes, $count nets unrouted for a full route, database $::env(FLOW_ECO_OUT)"
+    return
+  }
   set block [ord::get_db_block]
   set destroyed 0
   foreach name $touched {

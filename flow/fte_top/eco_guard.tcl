@@ -1,0 +1,30 @@
+# Functional setup guard for the top ECO
+
+# The ECO repairs hold in shift mode, where a path that binds in the functional mode can have
+# nanoseconds of setup slack. Hold buffers on such a path cost the functional mode its setup
+# (-36 ps at SS in the first top ECO), so every net whose driver has less than
+# FLOW_ECO_GUARD_PS of functional setup slack at SS is written out and left alone.
+source $::env(FLOW_LIB)/eco.tcl
+eco_load
+set handle [open $::env(FLOW_ECO_GUARD_OUT) w]
+puts $handle "# Nets with less than $::env(FLOW_ECO_GUARD_PS) ps of functional setup slack at SS, from $::env(FLOW_ECO_ODB)"
+set count 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {$pin eq "NULL"} continue
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack] && $slack < $::env(FLOW_ECO_GUARD_PS)} {
+    puts $handle [$net getName]
+    incr count
+  }
+}
+close $handle
+puts "eco: $count nets under $::env(FLOW_ECO_GUARD_PS) ps of functional setup slack written to $::env(FLOW_ECO_GUARD_OUT)"

@@ -1,0 +1,64 @@
+Top ECO on the routed database
+==============================
+
+Run: ``make flow-top-eco-steps`` (flow/fte_top/eco_guard.tcl, then flow/fte_top/eco.tcl with
+flow/lib/eco.tcl) on the second routed top (variant ``base``,
+runs/2026-12-22-top-signoff-second.rst), writing variant ``base-eco``, 6 threads. Both runs
+below read the partition's views of port tree run A, since the partition's own ECO was
+routing beside them.
+
+The second layout missed at sign-off on seven lock-up latch paths into partitions'
+``scan_in`` pins (setup -121.3 ps at SS), on shift-mode hold at the FIFO pointer
+synchronizers (-99.1 ps at SS, 164 endpoints), on one SI hold path (-4.5 ps at FF) and on
+one clock pin's slew (77.2 ps against 60 ps at TT). The ECO session reads the shift-mode
+constraints, and its first reading equals sign-off's::
+
+    eco: before           WC   setup  1886.2 ps, hold   -99.1 ps
+    eco: before           BC   setup  2096.4 ps, hold   -65.9 ps
+
+Edits
+-----
+
+- Lock-up latches. The 27 latches on the core tree that feed a partition's ``scan_in``
+  stood beside the element before them and took a band or centre leaf, which opens
+  them half a period after the partition's own ``clk`` pin. Each now stands beside the
+  pin it feeds and is clocked from that partition's ``clk`` net through a BUFx4 of its
+  own. Latches on the fabric tree stay, since they mark a crossing that the crossing
+  list names.
+- PLL-side fence. The region that blockages.tcl makes has no group, so the legalizer
+  never held its members to it, and the 27 clamp cells stood 410 um east of the ring
+  (``make check-floorplan`` fails ``pll-neighbours`` on the placed top). They are moved
+  back into the fence.
+- Clock pin slew. The driver of ``clknet_2_2__leaf_core_clk_band0`` goes from BUFx8 to
+  BUFx12f (its sink ``u_band_pipe.outbound[0].cfg_data_column[11]`` read 83.7 ps at SS).
+- Fabric scan leg. A BUFx2 ahead of the fabric clock mux's scan input gained 0.7 ps of
+  shift-mode hold (-99.1 to -98.4 ps), so none is kept: paths in both directions
+  between the trees miss by about the same amount, and delaying one tree only moves the
+  miss.
+- Repair: slew and capacitance, then hold in shift mode with an 8 ps margin.
+
+First run
+---------
+
+The first run repaired hold in shift mode with 1,956 buffers and routed clean (3,559 nets,
+four router passes). The flow's routed timing of the result (build/flow/reports, variant
+``base-eco``) read::
+
+    func   WC  setup WNS   -36.3 ps, TNS    -367.8 ps, hold WNS     7.4 ps
+    func   BC  setup WNS     0.0 ps, TNS       0.0 ps, hold WNS     3.4 ps
+    shift  WC  setup WNS  1696.0 ps, TNS       0.0 ps, hold WNS     7.4 ps
+    shift  BC  setup WNS  2022.7 ps, TNS       0.0 ps, hold WNS    -9.0 ps
+
+and slew at the clamp's inputs of up to 1.49 ns. Two causes: hold buffers in shift mode
+went onto paths that bind the functional setup (the sample FIFO's read mux into
+``u_capture_seq.smp_data``, eight buffers deep), and a moved cell's nets kept their old
+extracted wires in the session, so slew repair did not see the clamp's new 410 um inputs.
+That result was dropped.
+
+Second run
+----------
+
+flow/fte_top/eco_guard.tcl times the functional mode first and writes every net whose
+driver has less than 150 ps of setup slack at SS (3,323 nets). The ECO leaves those out of
+hold repair, and repairs slew on placement estimates with the test inputs and the PLL's
+lock freed from case analysis, before it reads the SPEF again for hold.
