@@ -333,42 +333,13 @@ transparent while the clock is low and add no bit. A full load of 5,767 bits tak
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels in ``build/handoff`` and lists them in
-``build/handoff/MANIFEST``. The views of one level can also be collected alone, from a
-build whose final stage has run, with ``make handoff-stream-views`` and ``make
-handoff-top-views``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 46 28
-
-   * - View
-     - Files
-     - Corners
-   * - GDS
-     - ``fte_top.gds`` with the partitions merged, ``fte_stream.gds``
-     -
-   * - LEF abstract
-     - ``fte_top.lef``, ``fte_stream.lef``
-     -
-   * - Liberty
-     - ``fte_top_ss.lib``, ``fte_top_tt.lib``, ``fte_top_ff.lib``, and the same for
-       ``fte_stream``
-     - SS, TT, FF
-   * - Netlist
-     - ``fte_top.v``, ``fte_stream.v``, after routing
-     -
-   * - Parasitics
-     - ``fte_top.spef``, ``fte_stream.spef``
-     - one RC set
-   * - Constraints
-     - ``fte_top_func.sdc``, ``fte_top_shift.sdc``, ``fte_stream_func.sdc``,
-       ``fte_stream_shift.sdc``
-     - every corner
-   * - PLL
-     - ``views/pll/fte_pll.lef``, ``fte_pll_ss.lib``, ``fte_pll_tt.lib``,
-       ``fte_pll_ff.lib``, ``fte_pll.v`` (simulation model), kept in the repository
-     - SS, TT, FF
+``make handoff`` collects the views of both levels in ``build/handoff`` from the signed-off
+variant and lists each file, with its checksum, source database and commit, in
+``build/handoff/MANIFEST``. The hand-off chapter lists every view: the assembled and the
+partition's GDS, the LEF abstracts, Liberty at SS, TT and FF, the final netlists, sign-off's
+SPEF of each corner, the SDC of each mode, the PLL's views, the partition budgets of each
+mode that hold in all eight placements, and the flat timing reports at SS and FF. A missing
+or empty view fails the target.
 
 Each Liberty view is written from the routed database in a session with one corner
 loaded and from constraints without driving cells, so that every view carries its own

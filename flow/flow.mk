@@ -241,6 +241,8 @@ flow-stream-eco-steps:
 	cp $(FLOW_STREAM_RESULTS)/6_final.sdc $(FLOW_STREAM_ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_STREAM_RESULTS)/5_route.sdc $(FLOW_STREAM_ECO_RESULTS)/5_route.sdc
 	cp -p $(FLOW_STREAM_RESULTS)/1_synth.v $(FLOW_STREAM_ECO_RESULTS)/1_synth.v
+	mkdir -p $(FLOW_WORK)/reports/asap7/fte_stream/$(FLOW_ECO_VARIANT)
+	cp $(FLOW_STREAM_REPORTS)/scan_chains.rpt $(FLOW_WORK)/reports/asap7/fte_stream/$(FLOW_ECO_VARIANT)/
 	$(MAKE) --no-print-directory flow-stream-steps FLOW_VARIANT=$(FLOW_ECO_VARIANT) \
 	  FLOW_STEPS='do-6_report do-6_final.sdc do-gds'
 	$(MAKE) --no-print-directory flow-stream-final-timing FLOW_VARIANT=$(FLOW_ECO_VARIANT)
@@ -259,6 +261,8 @@ flow-stream-eco-reroute:
 	  FLOW_ECO_OUT=$(abspath $(FLOW_STREAM_ECO_RESULTS))/4_cts.odb
 	cp $(FLOW_STREAM_RESULTS)/4_cts.sdc $(FLOW_STREAM_ECO_RESULTS)/4_cts.sdc
 	cp -p $(FLOW_STREAM_RESULTS)/1_synth.v $(FLOW_STREAM_ECO_RESULTS)/1_synth.v
+	mkdir -p $(FLOW_WORK)/reports/asap7/fte_stream/$(FLOW_ECO_VARIANT)
+	cp $(FLOW_STREAM_REPORTS)/scan_chains.rpt $(FLOW_WORK)/reports/asap7/fte_stream/$(FLOW_ECO_VARIANT)/
 	$(MAKE) --no-print-directory flow-stream-steps FLOW_VARIANT=$(FLOW_ECO_VARIANT) \
 	  FLOW_STEPS='do-route do-finish do-gds' FLOW_STREAM_ARGS='SKIP_INCREMENTAL_REPAIR=1'
 	$(MAKE) --no-print-directory flow-stream-final-timing FLOW_VARIANT=$(FLOW_ECO_VARIANT)

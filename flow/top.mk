@@ -84,11 +84,16 @@ flow-top-eco-steps:
 	cp $(FLOW_TOP_RESULTS)/6_final.sdc $(FLOW_TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_TOP_RESULTS)/5_route.sdc $(FLOW_TOP_ECO_RESULTS)/5_route.sdc
 	cp -p $(FLOW_TOP_RESULTS)/1_synth.v $(FLOW_TOP_ECO_RESULTS)/1_synth.v
+	mkdir -p $(FLOW_WORK)/reports/asap7/fte_top/$(FLOW_ECO_VARIANT)
+	cp $(FLOW_TOP_REPORTS)/scan_chains.rpt $(FLOW_WORK)/reports/asap7/fte_top/$(FLOW_ECO_VARIANT)/
 	$(MAKE) --no-print-directory flow-top-steps FLOW_VARIANT=$(FLOW_ECO_VARIANT) \
 	  FLOW_STEPS='do-6_report do-6_final.sdc do-gds'
 	$(MAKE) --no-print-directory flow-top-eco-timing FLOW_VARIANT=$(FLOW_ECO_VARIANT)
 
 FLOW_TOP_ECO_GUARD_PS ?= 150
+# Shift-mode hold repair is left out: with 1,873 hold buffers the router stopped at a pin
+# without an access point (DRT-1231), and with 1,956 unguarded ones the functional setup failed
+FLOW_TOP_ECO_SKIP_HOLD ?= 1
 flow-top-eco-run:
 	$(FLOW_ORFS_TOP_LATE) run RUN_SCRIPT=flow/fte_top/eco_guard.tcl RUN_LOG_NAME_STEM=eco_guard FLOW_LIB=$(CURDIR)/flow/lib \
 	  FLOW_ECO_ODB=$(FLOW_TOP_RESULTS)/6_final.odb FLOW_ECO_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef \
@@ -97,7 +102,7 @@ flow-top-eco-run:
 	$(FLOW_ORFS_TOP_LATE) run RUN_SCRIPT=flow/fte_top/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_LIB=$(CURDIR)/flow/lib \
 	  FLOW_ECO_ODB=$(FLOW_TOP_RESULTS)/6_final.odb FLOW_ECO_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef \
 	  FLOW_ECO_SDC=constraints/fte_top_shift.sdc FLOW_ECO_HOLD_MARGIN=$(FLOW_TOP_ECO_HOLD_MARGIN) \
-	  FLOW_ECO_GUARD=$(abspath $(FLOW_TOP_ECO_RESULTS))/eco_guard.txt \
+	  FLOW_ECO_GUARD=$(abspath $(FLOW_TOP_ECO_RESULTS))/eco_guard.txt FLOW_ECO_SKIP_HOLD=$(FLOW_TOP_ECO_SKIP_HOLD) \
 	  FLOW_ECO_OUT=$(abspath $(FLOW_TOP_ECO_RESULTS))/6_1_fill.odb
 
 # Routed timing of the ECO result in both modes

@@ -60,5 +60,69 @@ Attempts
    * - 4
      - 3 ps
      - 251
-     - the two pins' nets left as routed (flow/fte_stream/eco_keep_pins.txt), at most 30
-       router passes; see below
+     - the two pins' nets left as routed (flow/fte_stream/eco_keep_pins.txt): the router
+       stopped again at ``shadow_group[14].group[26]`` D in its third pass
+   * - 5
+     - 3 ps
+     - 251
+     - the same, with new cells also held 3 um from those flops: the same pin stopped it
+       again, so the fault does not come from the cells or nets that the ECO adds there
+   * - 6
+     - 8 ps
+     - 353
+     - every signal net unrouted after the edits and the partition routed again in full by
+       the flow's own global and detailed routing (``make flow-stream-eco-reroute``,
+       ``SKIP_INCREMENTAL_REPAIR=1``): 4 router passes to 0 violations, 39 minutes of
+       detailed routing at 8 threads beside the top's runs
+
+Result
+------
+
+``make signoff-stream`` (``signoff run signoff/fte_stream.toml -D variant=base-eco --record``)
+on attempt 6 gave SIGNOFF FAIL with 24 checks passed. Port register skew, the drop and the
+die-area goal pass; the clocks and ir checks fail only on the pending rows that no longer
+have a miss under them, and those rows are removed. ::
+
+    port_skew/func/SS/core_clk: 0.034184 ns (at most 0.044445), u_ingress.smp_data_q[12]$_DFF_P_/CLK at 0.3302, mean 0.3644; 0 of 228 port registers over
+    drop/VDD: 0.797 % (at most 1), 5.58 mV at clkbuf_port_trunk (55.296, 45.09)
+    drop/VSS: 0.87557 % (at most 1), 6.13 mV at clkbuf_port_trunk (55.296, 45.36)
+    slew/func/SS: 1 pins over; worst u_transform.w1_re[4]$_DFF_P_/D 0.3293 ns (at most 0.32)
+    hold/func/FF: -0.018413 ns (at least 0), u_correlator.line_segment[5].segment[276]$_DFF_P_/QN to u_correlator.tree[10].first_rows[49]$_DFF_P_/D; 12 of 22159 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Port tree run A
+     - ECO, attempt 6
+   * - Port register skew, SS / TT / FF
+     - 76.6 / 70.4 / 67.0 ps, 63 / 3 / 3 over
+     - 34.2 / 25.1 / 20.4 ps, none over
+   * - Setup slack, SS / TT / FF
+     - +69.3 / +237.3 / +279.4 ps
+     - +46.0 / +225.7 / +262.1 ps
+   * - Hold slack, SS / TT / FF
+     - +28.6 / +12.8 / -2.7 ps (3 endpoints)
+     - -8.1 / -13.5 ps (1 endpoint) / -18.4 ps (12 endpoints)
+   * - Slew misses, SS
+     - 31 pins, worst 0.434 ns
+     - 1 pin, 0.329 ns
+   * - IR drop VDD / VSS
+     - 1.06% / 1.66%
+     - 0.80% / 0.88%
+   * - Utilization, power
+     - 60.8%, 43.8 mW
+     - 60.9%, 43.8 mW
+   * - DRC, LVS, equiv, rtl, gatesim, mutants, coverage
+     - pass
+     - pass
+
+Hold got worse because routing every net again moved the clock tree's wires too: in the
+correlator, ``line_segment[5]`` registers now see the clock 104 ps before the adder tree's
+first rows at FF, and the ECO repaired hold against the parasitics of the old routing. The
+one SS and TT miss is ``u_magnitude.unit[4].fraction[11]``, a port register that the ECO
+hung on a port tree leaf, fed through its SI pin by its neighbour on the main tree. A
+hold-only ECO on the rerouted database is the next step; whether its incremental routing
+meets DRT-1231 again has not been tried. ``make scan-sim-stream FLOW_VARIANT=base-eco``
+passed (9 checks, chains of 2,685 and 2,686 flops). Flat timing and the figures check have
+not run on this variant, since the top has no routed ECO result.

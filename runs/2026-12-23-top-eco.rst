@@ -62,3 +62,43 @@ flow/fte_top/eco_guard.tcl times the functional mode first and writes every net 
 driver has less than 150 ps of setup slack at SS (3,323 nets). The ECO leaves those out of
 hold repair, and repairs slew on placement estimates with the test inputs and the PLL's
 lock freed from case analysis, before it reads the SPEF again for hold.
+
+The second run left 1,005 hold buffers' worth of repair to the unguarded nets (258 endpoints
+under the 8 ps margin, all repaired in the session's estimate: hold +14.7 ps at SS and +8.0 ps
+at FF in shift mode). Its detailed routing stopped in the third pass::
+
+    [ERROR DRT-1231] Pin u_report_backend.u_report_fifo.memory\[0\]\[46\]$_DFFE_PP_/D does not have access point
+
+the same fault that stopped the partition's incremental routing (runs/2026-12-23-stream-eco.rst).
+No database was written.
+
+Third run
+---------
+
+The third run kept every edit above and the slew repair, and left shift-mode hold repair
+out (``FLOW_TOP_ECO_SKIP_HOLD = 1``), so that only 362 nets needed routing. Its detailed
+routing stopped in the third pass at the same pin::
+
+    [ERROR DRT-1231] Pin u_report_backend.u_report_fifo.memory\[0\]\[46\]$_DFFE_PP_/D does not have access point
+
+So the fault comes from the incremental routing itself, not from the number of new cells.
+The partition's ECO is routed in full by the flow's own steps for the same fault; the top's
+ECO needs that too, which costs about an hour of routing and was not run.
+
+Sign-off of the second layout with the ECO partition
+----------------------------------------------------
+
+With no routed ECO result, the second top layout (variant ``base``) was merged again with
+the ECO partition's GDS (``make flow-top-steps FLOW_STEPS=do-gds
+FLOW_STREAM_VIEWS_DIR=.../fte_stream/base-eco``) and timed with its views:
+``signoff run signoff/fte_top.toml -D variant=base -D stream_variant=base-eco --only
+...`` into build/signoff/fte_top.stream-eco, leaving out drc (51 minutes at the top), bench,
+coverage and mutants (RTL unchanged, run by CI). ::
+
+    setup/func/SS: -0.12035 ns (at least 0), scan_lockup_6_0/Q to u_stream1/scan_in[1]; 9 of 13516 endpoints miss
+    hold/func/FF: -0.004864 ns (at least 0), u_band_pipe.outbound[0].smp_data_south[13]$_DFF_P_/QN to u_band_pipe.outbound[1].smp_valid_column$_DFF_P_/SI; 1 of 13427 endpoints miss
+    hold/shift/SS: -0.10397 ns (at least 0), u_sample_fifo.u_sample_fifo.write_gray[0]$_SDFFE_PN0P_/QN to u_sample_fifo.u_sample_fifo.pointer_sync[0].u_write_pointer_sync.first_stage$_DFF_P_/D; 169 of 13486 endpoints miss
+    slew/func/TT: 77.22 ps (at most 60), u_band_pipe.outbound[0].cfg_data_column[11]$_DFF_P_/CLK; 1 of 6399 pins over
+
+The figures move by a few picoseconds from the run with port tree run A's views: the
+partition's ports now see a clock about 20 ps earlier at SS.

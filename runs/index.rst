@@ -138,3 +138,23 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - 0 (router and DRC deck)
      - \-
      - :doc:`2026-12-22-top-route-2`, :doc:`2026-12-22-top-signoff-second`
+   * - 2026-12-23 stream ECO
+     - fte_stream
+     - ECO, full reroute, GDS, sign-off run
+     - +46.0
+     - 0
+     - -18.4 (FF, 12 endpoints)
+     - 0
+     - 0
+     - 28,465 (die)
+     - :doc:`2026-12-23-stream-eco`
+   * - 2026-12-23 top ECO
+     - fte_top
+     - ECO stopped in detailed routing (DRT-1231); second layout timed with the ECO partition
+     - -120.4 (lock-up latch to partition scan_in)
+     - \-
+     - -4.9 (FF), -104.0 (shift, SS)
+     - 0
+     - not rerun
+     - 274,005 (die)
+     - :doc:`2026-12-23-top-eco`

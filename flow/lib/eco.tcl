@@ -157,6 +157,10 @@ proc eco_repair {hold_margin slew_margin cap_margin} {
     puts "eco: net [$net getName] of $pin left as routed, new cells kept 3 um from [$inst getName]"
   }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  if {[env_var_equals FLOW_ECO_SKIP_HOLD 1]} {
+    puts "eco: hold repair skipped"
+    return
+  }
   repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 }
 
