@@ -62,7 +62,7 @@ ci-early-stream:
 ci-early-top:
 	$(MAKE) --no-print-directory flow-stream-abstract FLOW_VARIANT=ci FLOW_STREAM_ABSTRACT_ODB=$(CI_FLOW)/fte_stream/ci/3_3_place_gp.odb
 	$(MAKE) --no-print-directory flow-top-synth FLOW_VARIANT=ci
-	$(SIGNOFF) run signoff/fte_top.toml -D variant=ci --early $(CI_FLOW)/fte_top/ci/1_synth.v -j $(JOBS) --out build/signoff/fte_top.early
+	$(SIGNOFF) run signoff/fte_top.toml -D variant=ci -D stream_variant=ci --early $(CI_FLOW)/fte_top/ci/1_synth.v -j $(JOBS) --out build/signoff/fte_top.early
 
 # CI: every step runs, and the summary says which failed
 CI_STEPS ?= model-check cases-check bench bench-stream coverage mutants mutants-stream fourstate fourstate-selftest ci-flow ci-floorplan-selftest ci-early-stream ci-early-top
@@ -93,7 +93,7 @@ signoff-stream:
 	$(SIGNOFF) run signoff/fte_stream.toml -D variant=$(FLOW_ECO_VARIANT) --record -j $(JOBS) --out build/signoff/fte_stream
 
 signoff-top:
-	$(SIGNOFF) run signoff/fte_top.toml -D variant=$(FLOW_ECO_VARIANT) --record -j $(JOBS) --out build/signoff/fte_top
+	$(SIGNOFF) run signoff/fte_top.toml -D variant=$(FLOW_ECO_VARIANT) -D stream_variant=$(FLOW_ECO_VARIANT) --record -j $(JOBS) --out build/signoff/fte_top
 
 flow-stream-eco-views:
 	$(MAKE) --no-print-directory flow-stream-abstract FLOW_VARIANT=$(FLOW_ECO_VARIANT)

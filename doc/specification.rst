@@ -590,8 +590,20 @@ with a hold margin of 15 ps.
      -
      - same
 
-The port register skew at SS is a sign-off miss. At TT and FF only the chains' end
-registers are over, which the port tree does not count and sign-off does.
+The port register skew at SS is a sign-off miss of the layout before the ECO. At TT and FF
+only the chains' end registers are over, which the port tree does not count and sign-off
+does.
+
+The ECO stage on the routed partition (``flow/fte_stream/eco.tcl``, run record "Partition
+ECO on the routed database") times every register's clock at SS and FF, hangs the five
+port registers that sit on the main tree (the chains' end registers among them) on the
+nearest port leaf, and bypasses as many delay stages of the port tree as keep the worst
+port register nearest the mean. Each bypassed stage saves the delay of the stage after
+it, since the first stage's slow input passes on. One stage of six was bypassed, and the
+other five stand 5 um apart on a line that ends at the trunk, where in one spot they had
+made the block's worst drop. After the full reroute, sign-off read the port registers
+within 34.2 ps of the mean at SS, 25.1 ps at TT and 20.4 ps at FF, and the drop at 0.80%
+on VDD and 0.88% on VSS, both at the trunk buffer.
 
 Top clock trees
 ~~~~~~~~~~~~~~~
@@ -829,12 +841,21 @@ its pin. At 200 MHz a chain of 5,767 bits loads in 28.8 us.
 
 ``make scan-sim-stream`` and ``make scan-sim-top`` shift a pattern through every chain of
 the final netlists, and at the top they check that the PLL control pins stay constant.
-Both passed on the current layout (run record "Top sign-off of the second layout"). Two
-timing misses stand on the scan paths in that run. The lock-up latches in front of a
+Both passed on the current layout (run record "Top sign-off of the second layout"), and
+``make scan-sim-stream`` passed on the partition's ECO result. Two timing misses stand on
+the scan paths in that run. The lock-up latches in front of a
 partition's ``scan_in`` take the band's late clock branch, while the partition's ``clk``
 pin is clocked early from the tap, and seven such paths miss setup by up to 121.3 ps at SS
 in the functional mode. In shift mode 164 endpoints at the FIFO pointer synchronizers'
 first stages miss hold by up to 99.1 ps at SS.
+
+The top's ECO stage (``flow/fte_top/eco.tcl``) moves each latch on the core tree that
+feeds a partition's ``scan_in`` beside that pin and clocks it from the partition's own
+``clk`` net through a ``BUFx4``, so that it opens half a period after the partition's clock
+pin rather than the band's. That ECO has not reached a routed database yet (run record
+"Top ECO on the routed database"). Shift-mode hold does not yield to delaying either tree,
+since paths in both directions between the fabric and core trees miss by about the same
+amount.
 
 Budgets
 ~~~~~~~
