@@ -102,3 +102,31 @@ coverage and mutants (RTL unchanged, run by CI). ::
 
 The figures move by a few picoseconds from the run with port tree run A's views: the
 partition's ports now see a clock about 20 ps earlier at SS.
+
+That run (``SIGNOFF FAIL``, 21 checks passed) also read IR drop of 1.78% on VDD, 1.71% on
+VSS and 0.18% on VDD_PLL against 2%, LVS pass and 370.0 mW. Its ``levels`` item is open on
+the partition's FAIL, and ``goals`` reports an error because bench, which measures the
+throughput goal, was left out of the run. DRC was not run on the merged GDS; the full run
+of the second layout passed it with run A's partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second layout, run A partition
+     - Second layout, ECO partition
+   * - Setup, func, SS / TT / FF
+     - -121.3 / +22.8 / +101.9 ps
+     - -120.4 / +26.8 / +107.3 ps
+   * - Hold, func, SS / TT / FF
+     - -3.1 / -2.6 / -4.5 ps (1 endpoint)
+     - -4.0 / -2.9 / -4.9 ps (1 endpoint)
+   * - Hold, shift, SS / TT / FF
+     - -99.1 / -76.2 / -65.9 ps
+     - -104.0 / -79.1 / -67.8 ps
+   * - Clock pin slew, TT
+     - 77.2 ps
+     - 77.2 ps
+   * - IR drop VDD / VSS / VDD_PLL
+     - 1.78% / 1.71% / 0.18%
+     - 1.78% / 1.71% / 0.18%
