@@ -122,10 +122,10 @@ each net as ideal sources.
      - ``VDD_PLL``
      - Run record
    * - ``fte_stream`` (limit 1%)
-     - **1.06%**
-     - **1.66%**
+     - 0.80%
+     - 0.88%
      -
-     - Partition port register tree
+     - Partition ECO on the routed database
    * - ``fte_top`` (limit 2%)
      - 1.78%
      - 1.71%
@@ -388,11 +388,12 @@ Estimated figures
 Open items and what was not checked
 -----------------------------------
 
-- Sign-off fails at both levels. The partition misses port register skew, hold at FF by
-  2.7 ps, slew on 31 pins and its 1% drop. The top misses setup on seven lock-up latch
-  paths into partitions' ``scan_in`` pins (-121.3 ps at SS in the functional mode), hold
-  by up to 4.5 ps on one path, shift-mode hold at 164 synchronizer inputs (-99.1 ps at SS)
-  and clock pin slew on one pin. ``signoff/pending`` gives each figure.
+- Sign-off fails at both levels. The partition, after its ECO, misses hold by up to 18.4 ps
+  at FF on 12 endpoints and slew on one pin (0.329 ns against 0.32 ns). The top misses setup
+  on nine lock-up latch endpoints at partitions' ``scan_in`` pins (-120.4 ps at SS in the
+  functional mode), hold by up to 4.9 ps on one path, shift-mode hold at 169 synchronizer
+  inputs (-104.0 ps at SS) and clock pin slew on one pin. ``signoff/pending`` gives each
+  figure.
 - Flat timing across both levels (``make check-flat-timing``) fails with -201.3 ps of
   setup at SS on the same lock-up latch paths and -4.1 ps of hold at FF on 30 endpoints,
   and counts 7,629 drivers without parasitics, most of them the tree builder's unconnected

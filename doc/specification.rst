@@ -582,9 +582,9 @@ with a hold margin of 15 ps.
      - 205.1 to 221.8 ps
      - same
    * - Port registers, worst distance from the mean
-     - **76.6 ps**, 63 of 228 over 44.4 ps
-     - **67.0 ps**, 3 over
-     - Partition port register tree (run A)
+     - 34.2 ps, none of 228 over 44.4 ps (76.6 ps before the ECO)
+     - 20.4 ps, none over
+     - Partition ECO on the routed database
    * - Clock pin slew at TT
      - 39.1 ps (limit 60 ps)
      -
@@ -780,12 +780,12 @@ the 5 mA of its abstract.
      - Where, run record
    * - ``fte_stream``
      - VDD
-     - **1.06%** (7.45 mV)
+     - 0.80% (5.58 mV)
      - 1%
-     - ``clkbuf_port_delay_0``, Partition port register tree
+     - ``clkbuf_port_trunk``, Partition ECO on the routed database
    * - ``fte_stream``
      - VSS
-     - **1.66%** (11.6 mV)
+     - 0.88% (6.13 mV)
      - 1%
      - same
    * - ``fte_top``
@@ -809,10 +809,12 @@ the 5 mA of its abstract.
      - 2%
      - ``make check-pll``, same
 
-The partition misses its 1% at the port tree's delay chain, whose buffers stand stacked
-at one spot. The two levels were analysed apart, each with ideal supplies at its own
-boundary, so no figure measures the sum at one cell. Adding the worst figures of both
-levels gives 2.84% for VDD and 3.37% for VSS, the latter over the 3% of the rail.
+Before the ECO the partition missed its 1% at the port tree's delay chain, whose buffers
+stood stacked at one spot (1.06% on VDD and 1.66% on VSS). Spread 5 um apart, they leave
+the worst drop at the trunk buffer, within the limit. The two levels were analysed apart,
+each with ideal supplies at its own boundary, so no figure measures the sum at one cell.
+Adding the worst figures of both levels gives 2.58% for VDD and 2.59% for VSS, within the
+3% of the rail.
 
 Scan chains and lock-up latches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
