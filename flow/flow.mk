@@ -248,8 +248,8 @@ flow-stream-eco-steps:
 	$(MAKE) --no-print-directory flow-stream-final-timing FLOW_VARIANT=$(FLOW_ECO_VARIANT)
 
 # Partition: the same ECO, routed again in full by the flow's own global and detailed routing.
-# Incremental routing of the partition stopped at pins without access points (DRT-1231) in the
-# correlator's shadow lines, three times on the same pin.
+# Incremental routing stopped at pins without access points (DRT-1231) on every attempt, also
+# on pins the ECO did not touch and on a database just routed clean by these steps.
 .PHONY: flow-stream-eco-reroute
 flow-stream-eco-reroute:
 	@test -e $(FLOW_STREAM_RESULTS)/6_final.odb || { echo "flow-stream-eco-reroute: no $(FLOW_STREAM_RESULTS)/6_final.odb"; exit 1; }

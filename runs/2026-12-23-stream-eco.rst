@@ -126,3 +126,15 @@ hold-only ECO on the rerouted database is the next step; whether its incremental
 meets DRT-1231 again has not been tried. ``make scan-sim-stream FLOW_VARIANT=base-eco``
 passed (9 checks, chains of 2,685 and 2,686 flops). Flat timing and the figures check have
 not run on this variant, since the top has no routed ECO result.
+
+A second, hold-only round on the rerouted database (``make flow-stream-eco-steps
+FLOW_VARIANT=base-eco``, hold margin 8 ps) found 32 endpoints under the margin, added 67
+hold buffers and left 145 nets to route. Its incremental detailed routing stopped in the
+first pass::
+
+    [ERROR DRT-1231] Pin u_accumulator.bank\[1\].word\[118\]$_DFFE_PP_/SE does not have access point
+
+on a pin the round did not touch, in a database that the flow's own steps had just routed
+clean. Incremental detailed routing on these databases is therefore not usable with this
+router, and every ECO has to be routed in full: about 40 minutes of detailed routing for
+the partition and, by the first full route, 40 to 50 for the top. No database was written.

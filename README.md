@@ -93,8 +93,9 @@ typical-only views or on the PLL abstract are estimates.
   synchronizers misses by 104 ps, and paths in both directions between the fabric and
   core trees miss by about the same amount, so delaying one tree only moves the miss.
 - Partition hold: after the full reroute, the clock tree's skew in the correlator grew,
-  and hold was repaired against the parasitics of before. A hold-only ECO on the rerouted
-  database is the next step.
+  and hold was repaired against the parasitics of before. A hold-only round on the
+  rerouted database (67 hold buffers) also stopped at DRT-1231, on a pin it did not touch,
+  so incremental routing is not usable here and each ECO round needs a full route.
 - The top's budgets for the partition (doc/handoff.rst) do not hold in every placement
   for the result and scan outputs' minimum delays.
 - Flat timing, PLL and figure checks have run on variant base only.
