@@ -81,12 +81,12 @@ fourstate-selftest:
 # Full build and sign-off: every level from a clean checkout to GDS, the routed-database ECO of
 # each level, the sign-off command at both levels in every mode on the ECO results, the hand-off
 # views and the project's own scripts. The top is built against the partition's routed views and
-# finished against its ECO views. Every step runs whatever the one before gave, and the summary
-# names the failures.
-SIGNOFF_STEPS ?= flow-stream-final flow-stream-abstract flow-stream-eco-reroute flow-stream-eco-views signoff-stream \
-	flow-top-final flow-top-eco-steps signoff-top signoff-scan-sim signoff-checks handoff
+# finished against its ECO views. tests/run_signoff.sh runs the steps in three phases, with the
+# top's base layout beside the partition's ECO; every step runs whatever the one before gave,
+# and the summary names the failures.
+.PHONY: signoff
 signoff:
-	tests/run_ci.sh $(SIGNOFF_STEPS)
+	tests/run_signoff.sh
 
 .PHONY: signoff-stream signoff-top flow-stream-eco-views signoff-scan-sim signoff-checks
 signoff-stream:

@@ -220,7 +220,6 @@ flow-stream-steps:
 FLOW_ECO_VARIANT = $(FLOW_VARIANT)-eco
 # Incremental routing of 397 hold buffers in the correlator's shadow lines left pins that the
 # router could not reach (DRT-1231) on two D inputs there, which the file of kept pins names.
-# make signoff routes the partition's ECO in full (flow-stream-eco-reroute).
 FLOW_STREAM_ECO_HOLD_MARGIN ?= 8
 FLOW_STREAM_ECO_KEEP_PINS ?= flow/fte_stream/eco_keep_pins.txt
 FLOW_TOP_ECO_HOLD_MARGIN ?= 8
@@ -247,22 +246,30 @@ flow-stream-eco-steps:
 	  FLOW_STEPS='do-6_report do-6_final.sdc do-gds'
 	$(MAKE) --no-print-directory flow-stream-final-timing FLOW_VARIANT=$(FLOW_ECO_VARIANT)
 
-# Partition: the same ECO, routed again in full by the flow's own global and detailed routing.
-# Incremental routing stopped at pins without access points (DRT-1231) on every attempt, also
-# on pins the ECO did not touch and on a database just routed clean by these steps.
-.PHONY: flow-stream-eco-reroute
+# Partition: the ECO in two rounds. The first (port tree, slew and hold) is routed again in full
+# by the flow's own global and detailed routing into $(FLOW_VARIANT)-eco1, since its changes reach
+# the clock tree; the full route moves the clock wires, so the second round repairs hold and slew
+# on those parasitics and routes its changes incrementally into $(FLOW_VARIANT)-eco, which
+# sign-off and the top read.
+FLOW_STREAM_REROUTE_VARIANT = $(FLOW_VARIANT)-eco1
+FLOW_STREAM_REROUTE_RESULTS = $(FLOW_WORK)/results/asap7/fte_stream/$(FLOW_STREAM_REROUTE_VARIANT)
+.PHONY: flow-stream-eco-reroute flow-stream-eco-round2
 flow-stream-eco-reroute:
 	@test -e $(FLOW_STREAM_RESULTS)/6_final.odb || { echo "flow-stream-eco-reroute: no $(FLOW_STREAM_RESULTS)/6_final.odb"; exit 1; }
-	rm -rf $(FLOW_STREAM_ECO_RESULTS)
-	mkdir -p $(FLOW_STREAM_ECO_RESULTS)
+	rm -rf $(FLOW_STREAM_REROUTE_RESULTS)
+	mkdir -p $(FLOW_STREAM_REROUTE_RESULTS)
 	$(FLOW_ORFS_STREAM) run RUN_SCRIPT=flow/fte_stream/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_LIB=$(CURDIR)/flow/lib \
 	  FLOW_ECO_ODB=$(FLOW_STREAM_RESULTS)/6_final.odb FLOW_ECO_SPEF=$(FLOW_STREAM_RESULTS)/6_final.spef \
 	  FLOW_ECO_SDC=$(FLOW_STREAM_SDC) FLOW_ECO_HOLD_MARGIN=$(FLOW_STREAM_ECO_HOLD_MARGIN) FLOW_ECO_REROUTE=1 \
-	  FLOW_ECO_OUT=$(abspath $(FLOW_STREAM_ECO_RESULTS))/4_cts.odb
-	cp $(FLOW_STREAM_RESULTS)/4_cts.sdc $(FLOW_STREAM_ECO_RESULTS)/4_cts.sdc
-	cp -p $(FLOW_STREAM_RESULTS)/1_synth.v $(FLOW_STREAM_ECO_RESULTS)/1_synth.v
-	mkdir -p $(FLOW_WORK)/reports/asap7/fte_stream/$(FLOW_ECO_VARIANT)
-	cp $(FLOW_STREAM_REPORTS)/scan_chains.rpt $(FLOW_WORK)/reports/asap7/fte_stream/$(FLOW_ECO_VARIANT)/
-	$(MAKE) --no-print-directory flow-stream-steps FLOW_VARIANT=$(FLOW_ECO_VARIANT) \
+	  FLOW_ECO_OUT=$(abspath $(FLOW_STREAM_REROUTE_RESULTS))/4_cts.odb
+	cp $(FLOW_STREAM_RESULTS)/4_cts.sdc $(FLOW_STREAM_REROUTE_RESULTS)/4_cts.sdc
+	cp -p $(FLOW_STREAM_RESULTS)/1_synth.v $(FLOW_STREAM_REROUTE_RESULTS)/1_synth.v
+	mkdir -p $(FLOW_WORK)/reports/asap7/fte_stream/$(FLOW_STREAM_REROUTE_VARIANT)
+	cp $(FLOW_STREAM_REPORTS)/scan_chains.rpt $(FLOW_WORK)/reports/asap7/fte_stream/$(FLOW_STREAM_REROUTE_VARIANT)/
+	$(MAKE) --no-print-directory flow-stream-steps FLOW_VARIANT=$(FLOW_STREAM_REROUTE_VARIANT) \
 	  FLOW_STEPS='do-route do-finish do-gds' FLOW_STREAM_ARGS='SKIP_INCREMENTAL_REPAIR=1'
-	$(MAKE) --no-print-directory flow-stream-final-timing FLOW_VARIANT=$(FLOW_ECO_VARIANT)
+	$(MAKE) --no-print-directory flow-stream-final-timing FLOW_VARIANT=$(FLOW_STREAM_REROUTE_VARIANT)
+
+flow-stream-eco-round2:
+	$(MAKE) --no-print-directory flow-stream-eco-steps FLOW_VARIANT=$(FLOW_STREAM_REROUTE_VARIANT) \
+	  FLOW_ECO_VARIANT=$(FLOW_VARIANT)-eco

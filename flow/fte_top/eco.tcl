@@ -110,50 +110,6 @@ foreach inst [$block getInsts] {
     [dict get $upsize $master] [$inst getName] $slew]
 }
 
-# Delay the scan clock's leg into the fabric clock mux while shift-mode hold improves. After
-# routing, the fabric tree reached the FIFO pointer synchronizers about 100 ps ahead of the core
-# tree, and only shift mode, where scan_clk takes this leg, sees it.
-proc eco_worst_hold {} {
-  set worst 1e9
-  foreach corner $::env(CORNERS) {
-    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12)}]
-  }
-  return $worst
-}
-set mux [$block findInst u_fabric_clk_mux/u_clock_select]
-if {$mux eq "NULL"} {
-  error "eco.tcl: no fabric clock mux"
-}
-set leg [$mux findITerm B1]
-lassign [$leg getAvgXY] found leg_x leg_y
-set worst [eco_worst_hold]
-puts [format "eco: shift-mode hold %.1f ps before the fabric scan leg delay" $worst]
-for {set stage 0} {$stage < 16} {incr stage} {
-  set feed [$leg getNet]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$feed getName] \
-    -load_pins [sta::find_pin "[$mux getName]/B1"] \
-    -location [list [expr {double($leg_x) / $micron}] [expr {double($leg_y) / $micron - 1.08 * ($stage + 1)}]] \
-    -buffer_name fabric_scan_delay${stage}_ -net_name fabric_scan_delay${stage}_
-  set delayed [$leg getNet]
-  set buffer ""
-  foreach iterm [$delayed getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-    }
-  }
-  set now [eco_worst_hold]
-  if {$now < $worst + 1.0} {
-    $leg disconnect
-    $leg connect $feed
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $delayed
-    puts [format "eco: a further stage gave %.1f ps; %d stages kept" $now $stage]
-    break
-  }
-  set worst $now
-  eco_note [format "fabric scan leg delay stage %s, shift-mode hold %.1f ps" [$buffer getName] $worst]
-}
-
 # Repair slew and capacitance on estimated parasitics, since a moved cell's nets still carry
 # their old extracted wires (the clamp's inputs came out at 1.5 ns of slew). The test inputs
 # and the PLL's lock are freed, since repair skips a net under case analysis.
@@ -167,7 +123,101 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(FLOW_ECO_SPEF)
 }
 
-# Repair hold in shift mode, off the nets that bind the functional setup
+# Hold in shift mode, where scan_clk reaches the fabric registers through the fabric tree and
+# the core registers through the core tree. The two trees part at the scan_clk pin, so each
+# crossing between them carries the derating of both whole trees, about 100 ps at SS in either
+# direction, on the FIFO pointer synchronizers' first stages, on the core registers that read
+# the FIFOs' words, and on a few scan hops between band columns. Delay cells go in front of
+# each such register pin alone, so that no other path through the pin's net changes. In the
+# functional mode these pins are the asynchronous crossings' ends, bound at one period with
+# hundreds of ps to spare; pins with less than FLOW_ECO_GUARD_PS of functional setup slack
+# (FLOW_ECO_GUARD_PINS) get none.
+set guard_pins {}
+set handle [open $::env(FLOW_ECO_GUARD_PINS)]
+foreach line [split [read $handle] "\n"] {
+  if {$line eq "" || [string match #* $line]} continue
+  dict set guard_pins [string map {\\ {}} $line] 1
+}
+close $handle
+puts "eco: [dict size $guard_pins] register input pins that bind the functional setup get no delay cells"
+
+# Endpoints under the margin at each corner, from the tool's end-point report
+proc eco_hold_endpoints {margin} {
+  set endpoints {}
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_checks -path_delay min -scene $corner -group_path_count 100000 -endpoint_path_count 1 \
+      -format end -slack_max $margin -digits 3
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+/\S+) \(\S+\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin required arrival slack]} {
+        set need [expr {$margin - $slack}]
+        if {![dict exists $endpoints $pin $corner] || [dict get $endpoints $pin $corner] < $need} {
+          dict set endpoints $pin $corner $need
+        }
+      }
+    }
+  }
+  return $endpoints
+}
+
+# Delay of one delay cell at each corner, in ps, taken low so that the passes add cells rather
+# than overshoot
+set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set stage_ps [dict create WC 20.0 BC 12.0]
+set margin $::env(FLOW_ECO_HOLD_MARGIN)
+set inserted 0
+set left {}
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set endpoints [eco_hold_endpoints $margin]
+  set left {}
+  set added 0
+  dict for {pin needs} $endpoints {
+    # The report prints names plain; the database keeps a bus index's brackets escaped
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    set term [string range $pin [expr {$slash + 1}] end]
+    if {$inst eq "NULL"} {
+      error "eco.tcl: no instance for the endpoint $pin"
+    }
+    if {![[$inst getMaster] isSequential] || [dict exists $guard_pins [string map {\\ {}} $pin]]} {
+      lappend left $pin
+      continue
+    }
+    set stages 1
+    dict for {corner need} $needs {
+      set stages [expr {max($stages, int(ceil($need / [dict get $stage_ps $corner])))}]
+    }
+    set iterm [$inst findITerm $term]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set net [[$iterm getNet] getName]
+      set name shift_hold_${inserted}_
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins [sta::find_pin $pin] \
+        -location [list [expr {double($pin_x) / $micron}] [expr {double($pin_y) / $micron}]] \
+        -buffer_name $name -net_name $name
+      incr inserted
+      incr added
+    }
+    set worst 0.0
+    dict for {corner need} $needs {
+      set worst [expr {max($worst, $need)}]
+    }
+    eco_note [format "pass %d: %d delay cells in front of %s, %.1f ps short of the margin" $pass $stages $pin $worst]
+  }
+  puts "eco: shift-mode hold pass $pass, $added delay cells, [llength $left] endpoints left"
+  if {$added == 0} break
+}
+foreach pin $left {
+  puts "eco: shift-mode hold endpoint $pin left under the margin (no register input, or it binds the functional setup)"
+}
+eco_summary "hold cells"
+
+# Repair slew and capacitance once more, off the nets that bind the functional setup
 set guarded 0
 set handle [open $::env(FLOW_ECO_GUARD)]
 foreach line [split [read $handle] "\n"] {

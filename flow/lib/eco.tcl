@@ -189,24 +189,67 @@ proc eco_legalize {snapshot} {
   check_placement -verbose
 }
 
-# Detailed routing. A pin that the router finds without an access point (DRT-1231) stops it;
-# the pin is named, so that the next ECO can leave its net alone (FLOW_ECO_KEEP_PINS).
-# Unrouting the nets around such a pin and routing again left 964 spacing faults on the
-# gated trees' double-spaced root nets.
-proc eco_detailed_route {arguments} {
-  if {[catch {detailed_route {*}$arguments} message]} {
-    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-    after 2000
-    if {[file exists $log]} {
-      set handle [open $log]
-      foreach line [split [read $handle] "\n"] {
-        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-          puts "eco: no access point on $pin; add it to FLOW_ECO_KEEP_PINS"
-        }
-      }
-      close $handle
+# Detailed routing. A pin that the router finds without an access point (DRT-1231) stops it, also
+# on nets the ECO did not touch. The pins are read from the log, their nets' wires destroyed, and
+# the route run again, up to FLOW_ECO_ROUTE_ATTEMPTS times (default 3); the pins are printed, so
+# that a later ECO can leave their nets alone (FLOW_ECO_KEEP_PINS).
+proc eco_log_pins {offset} {
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  after 2000
+  set pins {}
+  if {![file exists $log]} {
+    return $pins
+  }
+  set handle [open $log]
+  seek $handle $offset
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
     }
-    error $message
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
+proc eco_log_size {} {
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  after 1000
+  return [expr {[file exists $log] ? [file size $log] : 0}]
+}
+
+proc eco_detailed_route {arguments} {
+  set attempts [expr {[env_var_exists_and_non_empty FLOW_ECO_ROUTE_ATTEMPTS] ? $::env(FLOW_ECO_ROUTE_ATTEMPTS) : 3}]
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set offset [eco_log_size]
+    if {![catch {detailed_route {*}$arguments} message]} {
+      puts "eco: detailed route finished in attempt $attempt"
+      return
+    }
+    set pins [eco_log_pins $offset]
+    foreach pin $pins {
+      puts "eco: no access point on $pin in attempt $attempt; add it to FLOW_ECO_KEEP_PINS"
+    }
+    if {[llength $pins] == 0 || $attempt >= $attempts} {
+      error $message
+    }
+    foreach pin $pins {
+      regsub -all {\\} $pin {} name
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco.tcl: no instance for $pin"
+      }
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco.tcl: no net on $pin"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: wires of [$net getName] destroyed for attempt [expr {$attempt + 1}]"
+      }
+    }
   }
 }
 
@@ -240,6 +283,17 @@ proc eco_route_and_write {touched} {
     }
   }
   puts "eco: $destroyed touched nets unrouted, [llength $touched] to route"
+
+  # Access points again for every pin, as the flow's global route step computes them: the
+  # database keeps those of the placement before the ECO
+  set access_arguments {}
+  if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
+    lappend access_arguments -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+  }
+  if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
+    lappend access_arguments -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+  }
+  pin_access {*}$access_arguments
   global_route -end_incremental -congestion_report_file $::env(FLOW_ECO_OUT).congestion.rpt
 
   set arguments [list -output_drc $::env(FLOW_ECO_OUT).drc.rpt -verbose 1]
