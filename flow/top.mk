@@ -91,6 +91,7 @@ flow-top-eco-steps:
 	$(MAKE) --no-print-directory flow-top-eco-timing FLOW_VARIANT=$(FLOW_ECO_VARIANT)
 
 FLOW_TOP_ECO_GUARD_PS ?= 150
+FLOW_TOP_ECO_SETUP_MARGIN ?= 10
 # The flow's general hold repair is left out: in shift mode it added 1,873 to 1,956 hold buffers,
 # which cost the functional setup unguarded, and the ECO puts delay cells in front of the
 # failing register pins alone instead (flow/fte_top/eco.tcl)
@@ -100,12 +101,15 @@ flow-top-eco-run:
 	  FLOW_ECO_ODB=$(FLOW_TOP_RESULTS)/6_final.odb FLOW_ECO_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef \
 	  FLOW_ECO_SDC=$(FLOW_TOP_SDC) FLOW_ECO_GUARD_PS=$(FLOW_TOP_ECO_GUARD_PS) \
 	  FLOW_ECO_GUARD_OUT=$(abspath $(FLOW_TOP_ECO_RESULTS))/eco_guard.txt \
-	  FLOW_ECO_GUARD_PINS_OUT=$(abspath $(FLOW_TOP_ECO_RESULTS))/eco_guard_pins.txt FLOW_ECO_OUT=unused
+	  FLOW_ECO_GUARD_PINS_OUT=$(abspath $(FLOW_TOP_ECO_RESULTS))/eco_guard_pins.txt \
+	  FLOW_ECO_SETUP_MARGIN=$(FLOW_TOP_ECO_SETUP_MARGIN) FLOW_ECO_SWAPS_OUT=$(abspath $(FLOW_TOP_ECO_RESULTS))/eco_swaps.txt \
+	  FLOW_ECO_OUT=unused
 	$(FLOW_ORFS_TOP_LATE) run RUN_SCRIPT=flow/fte_top/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_LIB=$(CURDIR)/flow/lib \
 	  FLOW_ECO_ODB=$(FLOW_TOP_RESULTS)/6_final.odb FLOW_ECO_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef \
 	  FLOW_ECO_SDC=constraints/fte_top_shift.sdc FLOW_ECO_HOLD_MARGIN=$(FLOW_TOP_ECO_HOLD_MARGIN) \
 	  FLOW_ECO_GUARD=$(abspath $(FLOW_TOP_ECO_RESULTS))/eco_guard.txt FLOW_ECO_SKIP_HOLD=$(FLOW_TOP_ECO_SKIP_HOLD) \
 	  FLOW_ECO_GUARD_PINS=$(abspath $(FLOW_TOP_ECO_RESULTS))/eco_guard_pins.txt \
+	  FLOW_ECO_SWAPS=$(abspath $(FLOW_TOP_ECO_RESULTS))/eco_swaps.txt \
 	  FLOW_ECO_OUT=$(abspath $(FLOW_TOP_ECO_RESULTS))/6_1_fill.odb
 
 # Routed timing of the ECO result in both modes

@@ -10,6 +10,22 @@ set micron [$block getDbUnitsPerMicron]
 set snapshot [eco_snapshot]
 eco_start_routing
 
+# Repeat the functional setup's cell swaps that the guard session made
+set handle [open $::env(FLOW_ECO_SWAPS)]
+foreach line [split [read $handle] "\n"] {
+  if {$line eq "" || [string match #* $line]} continue
+  lassign $line name master
+  set inst [$block findInst $name]
+  set cell [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $cell eq "NULL"} {
+    error "eco.tcl: cannot swap $name to $master"
+  }
+  set old [[$inst getMaster] getName]
+  $inst swapMaster $cell
+  eco_note "functional setup: $name $old -> $master"
+}
+close $handle
+
 # Move each lock-up latch on the core tree ahead of a partition's scan input next to that pin,
 # and clock it from the partition's own clock pin net through a buffer of its own. On a band
 # leaf the latch opened half a period after the partition's clk pin and missed setup across the
@@ -47,7 +63,8 @@ foreach latch [$block getInsts] {
   $buffer setSourceType TIMING
   $buffer setLocation $x [expr {$y + round(0.27 * $micron)}]
   $buffer setPlacementStatus PLACED
-  set local [odb::dbNet_create $block ${name}_clock]
+  # The net takes a name of its own: a netlist cannot give a net and a cell one name
+  set local [odb::dbNet_create $block ${name}_clock_net]
   $local setSigType CLOCK
   [$buffer findITerm A] connect $clock_net
   [$buffer findITerm Y] connect $local
@@ -81,8 +98,12 @@ foreach inst [$region getRegionInsts] {
   incr slot
 }
 
-# Upsize the drivers of clock nets whose register pins see a slow edge. The limit is 60 ps
-# at TT, and the slow corner reads about a fifth more.
+# A register pin on a clock net that also feeds the next level's buffers sees the slow edge of
+# that net's far end: u_band_pipe.outbound[0].cfg_data_column[11] hung on a BUFx12f that drove
+# ten leaf buffers, 43 um away, at 72.6 ps against 60 at TT after that driver was upsized.
+# Such a register moves to the output of the nearest buffer on its net, one level down like its
+# neighbours. A register on a leaf net has its driver upsized instead. The limit is 60 ps at TT,
+# and the slow corner reads about a fifth more.
 set upsize [dict create BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L \
   BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
 set resized {}
@@ -93,10 +114,29 @@ foreach inst [$block getInsts] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   if {$slew <= 66.0} continue
   set driver ""
+  set nearest ""
+  set best 1e18
+  lassign [$clock getAvgXY] found x y
   foreach iterm [[$clock getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
+    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest [$iterm getInst]
+      }
     }
+  }
+  if {$nearest ne ""} {
+    set old [[$clock getNet] getName]
+    set leaf [[$nearest findITerm Y] getNet]
+    $clock disconnect
+    $clock connect $leaf
+    eco_note [format "register %s at %.1f ps moved from %s to %s, %.1f um away" [$inst getName] $slew \
+      $old [$leaf getName] [expr {double($best) / $micron}]]
+    continue
   }
   if {$driver eq "" || [dict exists $resized [$driver getName]]} continue
   set master [[$driver getMaster] getName]
@@ -130,16 +170,23 @@ foreach corner $::env(CORNERS) {
 # the FIFOs' words, and on a few scan hops between band columns. Delay cells go in front of
 # each such register pin alone, so that no other path through the pin's net changes. In the
 # functional mode these pins are the asynchronous crossings' ends, bound at one period with
-# hundreds of ps to spare; pins with less than FLOW_ECO_GUARD_PS of functional setup slack
-# (FLOW_ECO_GUARD_PINS) get none.
-set guard_pins {}
-set handle [open $::env(FLOW_ECO_GUARD_PINS)]
-foreach line [split [read $handle] "\n"] {
-  if {$line eq "" || [string match #* $line]} continue
-  dict set guard_pins [string map {\\ {}} $line] 1
+# hundreds of ps to spare. A register pin with less than FLOW_ECO_GUARD_PS of functional setup
+# slack (FLOW_ECO_GUARD_PINS) gets none; its failing paths get them in front of their first
+# cell input whose net has that much to spare in the functional mode (FLOW_ECO_GUARD), which on
+# a FIFO word is the read multiplexer's input from the fabric-clocked word register.
+proc eco_read_names {path} {
+  set names {}
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string match #* $line]} continue
+    dict set names [string map {\\ {}} $line] 1
+  }
+  close $handle
+  return $names
 }
-close $handle
-puts "eco: [dict size $guard_pins] register input pins that bind the functional setup get no delay cells"
+set guard_pins [eco_read_names $::env(FLOW_ECO_GUARD_PINS)]
+set guard_nets [eco_read_names $::env(FLOW_ECO_GUARD)]
+puts "eco: [dict size $guard_pins] register input pins and [dict size $guard_nets] nets bind the functional setup"
 
 # Endpoints under the margin at each corner, from the tool's end-point report
 proc eco_hold_endpoints {margin} {
@@ -161,75 +208,111 @@ proc eco_hold_endpoints {margin} {
   return $endpoints
 }
 
+# The first cell input on a path whose net is not guarded, or "" if there is none
+proc eco_free_load {path guard_nets} {
+  foreach pin [$path pins] {
+    if {[get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    if {[[[$iterm getInst] getMaster] isSequential]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[dict exists $guard_nets [string map {\\ {}} [$net getName]]]} continue
+    return $pin
+  }
+  return ""
+}
+
 # Delay of one delay cell at each corner, in ps, taken low so that the passes add cells rather
 # than overshoot
-set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set stage_ps [dict create WC 20.0 BC 12.0]
 set margin $::env(FLOW_ECO_HOLD_MARGIN)
 set inserted 0
 set left {}
-for {set pass 1} {$pass <= 6} {incr pass} {
+proc eco_delay_cells {pin stages label} {
+  upvar inserted inserted
+  upvar micron micron
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name shift_hold_${inserted}_
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [sta::find_pin $pin] \
+      -location [list [expr {double($pin_x) / $micron}] [expr {double($pin_y) / $micron}]] \
+      -buffer_name $name -net_name ${name}net_
+    incr inserted
+  }
+  eco_note "$label: $stages delay cells in front of $pin"
+}
+for {set pass 1} {$pass <= 10} {incr pass} {
   set endpoints [eco_hold_endpoints $margin]
   set left {}
-  set added 0
+  set before $inserted
+  set loads {}
   dict for {pin needs} $endpoints {
-    # The report prints names plain; the database keeps a bus index's brackets escaped
     set slash [string last / $pin]
     set name [string range $pin 0 [expr {$slash - 1}]]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
+      # The report prints names plain; the database keeps a bus index's brackets escaped
       set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     }
-    set term [string range $pin [expr {$slash + 1}] end]
     if {$inst eq "NULL"} {
       error "eco.tcl: no instance for the endpoint $pin"
     }
-    if {![[$inst getMaster] isSequential] || [dict exists $guard_pins [string map {\\ {}} $pin]]} {
-      lappend left $pin
+    if {[[$inst getMaster] isSequential] && ![dict exists $guard_pins [string map {\\ {}} $pin]]} {
+      set stages 1
+      dict for {corner need} $needs {
+        set stages [expr {max($stages, int(ceil($need / [dict get $stage_ps $corner])))}]
+      }
+      dict set loads $pin $stages
       continue
     }
-    set stages 1
-    dict for {corner need} $needs {
-      set stages [expr {max($stages, int(ceil($need / [dict get $stage_ps $corner])))}]
+
+    # Each failing path into a guarded pin, at each corner
+    set found 0
+    foreach corner [dict keys $needs] {
+      foreach end [find_timing_paths -to [sta::find_pin $pin] -path_delay min -scene $corner \
+          -group_path_count 64 -endpoint_path_count 64 -unique_paths_to_endpoint -slack_max $margin] {
+        set path [$end path]
+        set load [eco_free_load $path $guard_nets]
+        if {$load eq ""} continue
+        set found 1
+        set load_name [get_full_name $load]
+        set need [expr {$margin - [$end slack] * 1e12}]
+        set stages [expr {max(1, int(ceil($need / [dict get $stage_ps $corner])))}]
+        if {![dict exists $loads $load_name] || [dict get $loads $load_name] < $stages} {
+          dict set loads $load_name $stages
+        }
+      }
     }
-    set iterm [$inst findITerm $term]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set net [[$iterm getNet] getName]
-      set name shift_hold_${inserted}_
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins [sta::find_pin $pin] \
-        -location [list [expr {double($pin_x) / $micron}] [expr {double($pin_y) / $micron}]] \
-        -buffer_name $name -net_name $name
-      incr inserted
-      incr added
+    if {!$found} {
+      lappend left $pin
     }
-    set worst 0.0
-    dict for {corner need} $needs {
-      set worst [expr {max($worst, $need)}]
-    }
-    eco_note [format "pass %d: %d delay cells in front of %s, %.1f ps short of the margin" $pass $stages $pin $worst]
   }
-  puts "eco: shift-mode hold pass $pass, $added delay cells, [llength $left] endpoints left"
-  if {$added == 0} break
+  dict for {load stages} $loads {
+    eco_delay_cells $load $stages "pass $pass"
+  }
+  puts "eco: shift-mode hold pass $pass, [expr {$inserted - $before}] delay cells, [llength $left] endpoints left"
+  if {$inserted == $before} break
 }
 foreach pin $left {
-  puts "eco: shift-mode hold endpoint $pin left under the margin (no register input, or it binds the functional setup)"
+  puts "eco: shift-mode hold endpoint $pin left under the margin (every net on its failing paths binds the functional setup)"
 }
 eco_summary "hold cells"
 
 # Repair slew and capacitance once more, off the nets that bind the functional setup
 set guarded 0
-set handle [open $::env(FLOW_ECO_GUARD)]
-foreach line [split [read $handle] "\n"] {
-  if {$line eq "" || [string match #* $line]} continue
-  set net [$block findNet $line]
+foreach name [dict keys $guard_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
   if {$net ne "NULL"} {
     $net setDoNotTouch 1
     incr guarded
   }
 }
-close $handle
-puts "eco: $guarded nets that bind the functional setup left out of hold repair"
+puts "eco: $guarded nets that bind the functional setup left out of repair"
 eco_repair $::env(FLOW_ECO_HOLD_MARGIN) $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 eco_legalize $snapshot
 set touched [eco_touched_nets $snapshot]

@@ -8,6 +8,41 @@
 # adds no delay cells.
 source $::env(FLOW_LIB)/eco.tcl
 eco_load
+
+# Functional setup within FLOW_ECO_SETUP_MARGIN: cells on those paths are sized up or swapped to
+# a faster threshold voltage (no buffers, no new nets), and the swaps are written to
+# FLOW_ECO_SWAPS_OUT for the ECO session, which reads the shift-mode constraints, to repeat.
+# A full reroute moved one reduce-tree path of the first routed top ECO to -0.08 ps.
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+eco_summary "functional"
+# The ECO clocks the lock-up latches ahead of the partitions' scan inputs again, so their paths
+# are left out here. The swaps need the router's incremental state (else swapMaster crashes).
+set_false_path -to [get_pins u_stream*/scan_in*]
+eco_start_routing
+repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_size_down -repair_tns 100 -verbose
+set handle [open $::env(FLOW_ECO_SWAPS_OUT) w]
+puts $handle "# Cells swapped for the functional setup, from $::env(FLOW_ECO_ODB)"
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    error "eco_guard.tcl: setup repair added $name"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters $name]} {
+    puts $handle "$name $master"
+    puts "eco: functional setup: $name [dict get $masters $name] -> $master"
+    incr count
+  }
+}
+close $handle
+eco_summary "functional sized"
+puts "eco: $count cells swapped for the functional setup, written to $::env(FLOW_ECO_SWAPS_OUT)"
 set handle [open $::env(FLOW_ECO_GUARD_OUT) w]
 puts $handle "# Nets with less than $::env(FLOW_ECO_GUARD_PS) ps of functional setup slack at SS, from $::env(FLOW_ECO_ODB)"
 set count 0

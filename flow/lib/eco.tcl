@@ -124,6 +124,45 @@ proc eco_touched_nets {snapshot} {
   return [dict keys $touched]
 }
 
+# A load pin over the slew limit on its extracted wire gets a buffer halfway along the wire.
+# repair_design judges a wire by its estimate, and left a 50 um detour of 29 fF at 0.334 ns
+# against 0.32 at SS on a register input.
+proc eco_split_slow_wires {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set done {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    if {[dict exists $done $name]} continue
+    dict set done $name 1
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || [$net isDoNotTouch]} {
+      puts "eco: slew at $name left: no driver cell or a kept net"
+      continue
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x [expr {($load_x + $driver_x) / 2.0 / $micron}]
+    set y [expr {($load_y + $driver_y) / 2.0 / $micron}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins $pin \
+      -location [list $x $y] -buffer_name slew_split_ -net_name slew_split_net_
+    eco_note [format "buffer halfway along %s at (%.2f, %.2f) for the slew at %s" [$net getName] $x $y $name]
+  }
+}
+
 # Hold and slew repair at both corners
 proc eco_repair {hold_margin slew_margin cap_margin} {
   # Leave the nets of pins that the router could not reach after an earlier ECO untouched
@@ -157,6 +196,7 @@ proc eco_repair {hold_margin slew_margin cap_margin} {
     puts "eco: net [$net getName] of $pin left as routed, new cells kept 3 um from [$inst getName]"
   }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  eco_split_slow_wires
   if {[env_var_equals FLOW_ECO_SKIP_HOLD 1]} {
     puts "eco: hold repair skipped"
     return
