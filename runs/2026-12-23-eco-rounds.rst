@@ -51,3 +51,51 @@ Flow timing of the result (variant ``base-eco``): setup +43.6 ps slow, +269.2 ps
 the earlier misses, under which nothing failed any more (setup 0.0436 ns, hold 0.008011 ns,
 power 43.81 mW, die 28,465 um2). The rows were removed and the run repeated; its verdict is
 in the README and runs/signoff.csv.
+
+Top ECO
+-------
+
+Run: ``make flow-top-eco-steps`` on the top's second layout (variant ``base``) against the
+partition's ECO views, writing variant ``base-eco``. The functional and shift modes need
+different fixes, and one session reads one mode, so the ECO runs in two sessions: the first
+(flow/fte_top/eco_guard.tcl) reads the functional constraints, the second
+(flow/fte_top/eco.tcl) the shift-mode ones.
+
+Shift-mode hold. ``scan_clk`` reaches the fabric registers through the fabric tree and the
+core registers through the core tree, which part at the ``scan_clk`` pin; with the SDC's
+5% derating on both whole trees, each crossing between them missed hold by about 100 ps at
+SS in either direction, so delaying one tree only moved the miss (the earlier ECO's delay
+loop on the fabric leg kept no stage). The misses, listed at both corners::
+
+    11 FIFO pointer synchronizer first stages   -90 to -104 ps SS, -60 to -68 ps FF
+    96 u_capture_seq.smp_data (sample FIFO words)        -42 ps SS, -35 ps FF
+    ~60 u_config_regs fields (command FIFO words)        -13 to -41 ps SS
+    2 band scan hops (SI), 1 of them the functional SI hold miss   -39 ps SS
+
+The ECO puts BUFx2 delay cells in front of each failing register pin alone, in passes that
+time both corners again, so that no other path through the pin's net changes. In the
+functional mode these pins end asynchronous crossings, bound at one period. Where a pin has
+less than 150 ps of functional setup slack (514 pins, written by the first session), the
+cells go in front of the first cell input on each failing path whose net has that much to
+spare, which on a FIFO word is the read multiplexer's input from the fabric-clocked word.
+
+Runs:
+
+- Run 4 found no instance for any endpoint with a bus index (the report prints names plain,
+  the database keeps the brackets escaped) and was stopped before routing.
+- Run 5: 685 delay cells at the register pins; 43 guarded endpoints left. Routed in the
+  first attempt. A sign-off run of the timing, clock and layout checks
+  (build/signoff/fte_top.eco5) showed the lock-up latch paths fixed (reclocked from the
+  partitions' clock nets), functional setup at -0.08 ps on one reduce-tree path that the
+  full reroute had moved, shift-mode hold at -32.5 ps SS on 33 endpoints (the guarded FIFO
+  words), the clock pin u_band_pipe.outbound[0].cfg_data_column[11] at 72.6 ps at TT after
+  its driver was upsized, no functional hold miss, and a netlist that Yosys and the
+  extraction could not read: the lock-up latches' new clock nets had their buffers' names.
+- Run 6 was stopped to rename those nets.
+- Run 7 adds three fixes. The first session sizes cells on functional paths within 10 ps
+  of failing (sizing and Vt swaps only, the lock-up latch paths left out) and writes the
+  swaps, which the second repeats; 34 cells, WC setup -119.1 ps (latch paths) to +10.8 ps
+  without them. The guarded endpoints get cells upstream (1,188 cells in all; shift-mode
+  hold -104.1 to +12.9 ps WC, +8.0 ps BC before routing). The register on the branch clock
+  net moves to the nearest leaf, 4.6 um away (it hung on a BUFx12f that drove ten leaf
+  buffers, 43 um from it).

@@ -42,11 +42,11 @@ typical-only views or on the PLL abstract are estimates.
 |---|---|---|---|
 | Throughput, cycles per offset | at most 1.05 | 1.002 (partition bench), 1.008 (top bench) | `make signoff-stream`, `make bench` |
 | Partition outline | at most 28,500 um2 | 148.068 x 192.24 um, 28,465 um2, 60.9% utilization | `make signoff-stream` |
-| Partition setup slack | 0 or better | +46.0 ps SS, +225.7 TT, +262.1 FF | `make signoff-stream` |
-| Partition hold slack | 0 or better | **-8.1 SS, -13.5 TT** (1 endpoint), **-18.4 FF** (12 endpoints) | `make signoff-stream` |
-| Partition port register skew | 5% of the period (44.4 ps) | 34.2 ps SS, 25.1 TT, 20.4 FF, 0 of 228 over | `make signoff-stream` |
-| Partition IR drop | at most 1% | 0.80% VDD, 0.88% VSS | `make signoff-stream` |
-| Partition slew | Liberty and SDC limits | **1 pin**, 0.329 ns against 0.32 ns | `make signoff-stream` |
+| Partition setup slack | 0 or better | +43.6 ps SS, +234.6 TT, +268.2 FF | `make signoff-stream` (variant base-eco, SIGNOFF PASS) |
+| Partition hold slack | 0 or better | +27.7 SS, +14.6 TT, +8.0 FF | `make signoff-stream` |
+| Partition port register skew | 5% of the period (44.4 ps) | 33.3 ps SS, 24.3 TT, 21.3 FF, 0 of 228 over | `make signoff-stream` |
+| Partition IR drop | at most 1% | 0.81% VDD, 0.89% VSS | `make signoff-stream` |
+| Partition slew | Liberty and SDC limits | 0 pins over | `make signoff-stream` |
 | Partition DRC, LVS, power | clean | 0, pass, 43.8 mW | `make signoff-stream` |
 | Top outline | at most 274,100 um2 | 609.876 x 449.28 um, 274,005 um2, 87.1% with the macros | runs/2026-12-22-top-signoff-second.rst |
 | Top setup slack, func | 0 or better | **-120.4 ps** SS (9 lock-up latch endpoints), +26.8 TT, +107.3 FF | top run above |
