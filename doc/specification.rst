@@ -605,6 +605,14 @@ made the block's worst drop. After the full reroute, sign-off read the port regi
 within 34.2 ps of the mean at SS, 25.1 ps at TT and 20.4 ps at FF, and the drop at 0.80%
 on VDD and 0.88% on VSS, both at the trunk buffer.
 
+That first round is routed again in full (variant ``base-eco1``). The full route moves the
+clock wires, so a second round (variant ``base-eco``) repairs hold and slew on the rerouted
+parasitics, puts a buffer halfway along a wire whose load breaks the slew limit on its
+extracted parasitics, recomputes pin access and routes its changes. Sign-off passes on
+its result: setup +43.6 ps at SS, hold +8.0 ps at FF, port registers within 33.3 ps of the
+mean at SS, drop 0.81% on VDD and 0.89% on VSS (run record "ECO rounds with pin access
+recomputed").
+
 Top clock trees
 ~~~~~~~~~~~~~~~
 

@@ -99,3 +99,27 @@ Runs:
   hold -104.1 to +12.9 ps WC, +8.0 ps BC before routing). The register on the branch clock
   net moves to the nearest leaf, 4.6 um away (it hung on a BUFx12f that drove ten leaf
   buffers, 43 um from it).
+
+Run 7 routed in its first attempt with 0 violations. Flow timing of the result: functional
+setup 0.0 ps WC, hold +7.6 ps WC and +4.4 ps BC; shift mode hold +7.6 ps WC and -5.7 ps BC.
+``make signoff-top`` on it (build/signoff/fte_top, started at 15:42) had, at this record,
+passed lock, placement, size, design, structure, equiv, crossings (the delay cells in front
+of the synchronizers included), parasitics, electrical, corners, grid, constrained,
+exceptions, sdc, coverage, bench, gatesim, macros, power, routing, lvs, rtl, ir (1.78%) and
+mutants. slack and clocks failed only on three pending rows with nothing under them
+(functional setup, functional hold, clock slew; removed since) and on one miss::
+
+    fail hold/shift/FF: -0.005744 ns (at least 0), smp_data[20] to u_sample_fifo.sample_data[20]$_DFF_P_/D; 13 of 13486 endpoints miss
+
+The worst functional setup at SS reads 0.0 ps at the lock-up latches' D pins, where the
+latches borrow time; the latch-to-``scan_in`` paths after them pass. drc, levels and goals
+had not finished, so the run's verdict is not recorded here.
+
+The 13 shift-mode misses are input paths from ``smp_data[*]`` (input delay 0 at the mean
+scan clock arrival) that the ECO had left at +8.0 ps at BC on its own estimates; the full
+reroute moved the fabric tree by about 14 ps. A second top round on the routed
+parasitics, as the partition has, is the next step.
+
+``make check-flat-timing FLOW_VARIANT=base-eco`` (both levels flat, each placement by its
+own SPEF) passed: setup 0.0 ps at SS (24 endpoints at 0.0 ps, the lock-up latch ends),
+hold +3.6 ps at FF, every loaded driver annotated.

@@ -158,3 +158,23 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - not rerun
      - 274,005 (die)
      - :doc:`2026-12-23-top-eco`
+   * - 2026-12-23 stream ECO round 2
+     - fte_stream
+     - routed (pin access recomputed), SIGNOFF PASS
+     - +43.6
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 28,465 (die)
+     - :doc:`2026-12-23-eco-rounds`
+   * - 2026-12-23 top ECO run 7
+     - fte_top
+     - routed (pin access recomputed), signed off with one miss
+     - 0.0 (latch ends)
+     - 0
+     - -5.7 (shift, FF, 13 endpoints)
+     - 0
+     - not read
+     - 274,005 (die)
+     - :doc:`2026-12-23-eco-rounds`
