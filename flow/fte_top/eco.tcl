@@ -188,24 +188,43 @@ set guard_pins [eco_read_names $::env(FLOW_ECO_GUARD_PINS)]
 set guard_nets [eco_read_names $::env(FLOW_ECO_GUARD)]
 puts "eco: [dict size $guard_pins] register input pins and [dict size $guard_nets] nets bind the functional setup"
 
-# Endpoints under the margin at each corner, from the tool's end-point report
-proc eco_hold_endpoints {margin} {
+# Endpoints under the margin at each corner, from the tool's end-point report. Paths that
+# start at an input port get FLOW_ECO_PORT_HOLD_EXTRA more: the port's delay is referenced to
+# the clock's ideal edge while the register sees the routed tree, so a tree that the route
+# makes later by some ps takes that much from these paths alone (run 7: the fabric tree came
+# out about 14 ps later at BC than the ECO's estimate, and 13 sample input paths that the ECO
+# had left at +8.0 ps missed by 5.7 ps). Paths between registers of one tree keep the margin.
+set port_extra $::env(FLOW_ECO_PORT_HOLD_EXTRA)
+proc eco_hold_endpoints {margin port_extra} {
   set endpoints {}
   foreach corner $::env(CORNERS) {
-    sta::redirect_string_begin
-    report_checks -path_delay min -scene $corner -group_path_count 100000 -endpoint_path_count 1 \
-      -format end -slack_max $margin -digits 3
-    set text [sta::redirect_string_end]
-    foreach line [split $text "\n"] {
-      if {[regexp {^(\S+/\S+) \(\S+\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin required arrival slack]} {
-        set need [expr {$margin - $slack}]
-        if {![dict exists $endpoints $pin $corner] || [dict get $endpoints $pin $corner] < $need} {
-          dict set endpoints $pin $corner $need
+    foreach {from limit} [list {} $margin [all_inputs] [expr {$margin + $port_extra}]] {
+      set from_arguments [expr {$from eq "" ? {} : [list -from $from]}]
+      sta::redirect_string_begin
+      report_checks -path_delay min -scene $corner -group_path_count 100000 -endpoint_path_count 1 \
+        -format end -slack_max $limit -digits 3 {*}$from_arguments
+      set text [sta::redirect_string_end]
+      foreach line [split $text "\n"] {
+        if {[regexp {^(\S+/\S+) \(\S+\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin required arrival slack]} {
+          set need [expr {$limit - $slack}]
+          if {![dict exists $endpoints $pin $corner] || [dict get $endpoints $pin $corner] < $need} {
+            dict set endpoints $pin $corner $need
+          }
         }
       }
     }
   }
   return $endpoints
+}
+
+# The margin of one path: larger where it starts at an input port (a name without a hierarchy
+# separator is a top-level port)
+proc eco_path_margin {path margin port_extra} {
+  set start [lindex [$path pins] 0]
+  if {[string first / [get_full_name $start]] < 0} {
+    return [expr {$margin + $port_extra}]
+  }
+  return $margin
 }
 
 # The first cell input on a path whose net is not guarded, or "" if there is none
@@ -244,7 +263,7 @@ proc eco_delay_cells {pin stages label} {
   eco_note "$label: $stages delay cells in front of $pin"
 }
 for {set pass 1} {$pass <= 10} {incr pass} {
-  set endpoints [eco_hold_endpoints $margin]
+  set endpoints [eco_hold_endpoints $margin $port_extra]
   set left {}
   set before $inserted
   set loads {}
@@ -272,13 +291,16 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     set found 0
     foreach corner [dict keys $needs] {
       foreach end [find_timing_paths -to [sta::find_pin $pin] -path_delay min -scene $corner \
-          -group_path_count 64 -endpoint_path_count 64 -unique_paths_to_endpoint -slack_max $margin] {
+          -group_path_count 64 -endpoint_path_count 64 -unique_paths_to_endpoint \
+          -slack_max [expr {$margin + $port_extra}]] {
         set path [$end path]
+        set path_margin [eco_path_margin $path $margin $port_extra]
+        set need [expr {$path_margin - [$end slack] * 1e12}]
+        if {$need <= 0} continue
         set load [eco_free_load $path $guard_nets]
         if {$load eq ""} continue
         set found 1
         set load_name [get_full_name $load]
-        set need [expr {$margin - [$end slack] * 1e12}]
         set stages [expr {max(1, int(ceil($need / [dict get $stage_ps $corner])))}]
         if {![dict exists $loads $load_name] || [dict get $loads $load_name] < $stages} {
           dict set loads $load_name $stages
