@@ -9,12 +9,13 @@ plan. Each change was made in the plan before the RTL was written, and the inter
 chapter states the result.
 
 Bench runs are named by their plusarg (``+test=NAME`` of ``tb/fte_top_tb.sv``), and
-every one passed on RTL and on the synthesized and final netlists in the sign-off runs
-of the current layout (run records "Partition port register tree" and "Top sign-off of the
-second layout"). The four-state run is ``make fourstate`` (``tests/fourstate/run.sh``),
-which CI runs with its self-test. Figures after a test name are those of the current
-layout, flow variant ``base``. The floorplan check figures come from ``make
-check-floorplan`` on the placed databases of that variant.
+every one passed on RTL and on the synthesized and final netlists in the sign-off runs of
+both levels' ECO results, flow variant ``base-eco`` (``make signoff-stream``, and run 7
+of the top, run record "ECO rounds with pin access recomputed"). The four-state run is
+``make fourstate`` (``tests/fourstate/run.sh``), which CI runs with its self-test. Each
+figure after a test name names the variant or run that gave it. The floorplan check
+figures come from ``make check-floorplan`` on the placed databases of variant ``base``,
+which the ECO starts from.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +35,9 @@ check-floorplan`` on the placed databases of that variant.
        line at the slot boundary. The sample memory is read twice in four cycles. The
        figure is now the extra cycles per extra offset of a four-slot search over a
        one-slot search, at most 1.05.
-     - ``workload`` (``FIGURE offset_cycles``), 1.008 at the top and 1.002 in the
-       partition's run, against at most 1.05
+     - ``workload`` (``FIGURE offset_cycles``), 1.008 at the top (run record "Top
+       sign-off of the second layout") and 1.002 in the partition's sign-off run on
+       ``base-eco``, against at most 1.05
    * - R2
      - Every PLL pin lies inside the keep-out ring, ``ref_clk`` enters from the west, a
        52 um band left no room beside the ring, and partition pins faced it.
@@ -43,11 +45,15 @@ check-floorplan`` on the placed databases of that variant.
      - The ring is free of cells only, no signal is routed over the PLL body, and only
        PLL nets cross the ring. The band is about 60 um tall, and partition pins start
        65 um from the west end of the pin edge.
-     - ``make check-pll`` on the routed top (no cell in the ring or on the body, no
-       foreign net in the ring, no signal net over the body), passed, and its self-test
-       ``make checks-selftest``, whose branch for routed wires has not yet been seen to
-       fail. ``make check-floorplan`` items ``pll``, ``pll-ring-cells``,
-       ``pll-ring-blockage``, ``pll-routing-blockage`` and ``pins``, passed
+     - ``make check-pll`` on the routed top of variant ``base`` (no cell in the ring or on
+       the body, no foreign net in the ring, no signal net over the body), passed, and
+       not yet run on ``base-eco``. Its self-test ``make checks-selftest`` fails it on
+       doctored copies of that routed database: a wire planted across the body on M4
+       (``body-routing``), a foreign wire on M4 and a foreign via in the ring
+       (``ring-routing``), while the unmodified database passes (logs in
+       ``build/checks/base/selftest/pll``). ``make check-floorplan`` items ``pll``,
+       ``pll-ring-cells``, ``pll-ring-blockage``, ``pll-routing-blockage`` and ``pins``,
+       passed
    * - R3
      - At ``NUM_HYP`` = 6 one bank of four was missing and a write met a read in one
        single-port bank every cycle. Above 8 the hypotheses repeat.
@@ -65,8 +71,8 @@ check-floorplan`` on the placed databases of that variant.
      - high
      - ``cmd_ready`` comes from a register. A core packet waits while the core is in
        reset, the PLL packets must come first, and a fabric reset clears the stall.
-     - sign-off setup on the command ports (none of the top's seven failing setup
-       paths is on them), ``power_on_order``
+     - sign-off setup in the functional mode, which passes on the top's ECO result (run
+       7, run record "ECO rounds with pin access recomputed"), ``power_on_order``
    * - R5
      - The core clock stops while the PLL is in reset, so the report FIFO's core pointer
        kept its power-up value and ``rpt_valid`` rose on garbage. A fabric reset stopped
@@ -98,8 +104,10 @@ check-floorplan`` on the placed databases of that variant.
      - medium
      - ``pll_clamp`` holds ``pll_reset`` at 1 and the other PLL inputs at 0 in test mode.
      - ``make scan-sim-top``, which checks that the PLL control pins hold while every
-       chain shifts (57,834 samples without a change on the final netlist), passed, and
-       its self-test ``make scan-selftest-top`` with the clamp bypassed
+       chain shifts (57,834 samples without a change on the final netlist of variant
+       ``base``, run record "Top sign-off of the second layout"), passed, and its
+       self-test ``make scan-selftest-top`` with the clamp bypassed. It has not run on
+       ``base-eco``.
    * - R9
      - A commanded search in mid-capture read a half-written slot, a long window
        overwrote its own bursts, and a burst during a recompute overwrote its slot.
@@ -122,9 +130,9 @@ check-floorplan`` on the placed databases of that variant.
      - medium
      - The 2% PLL limit counts the ``VDD_PLL`` drop and the ``VSS`` rise together, with
        dedicated ``VSS`` bumps beside the ``VDD_PLL`` bumps.
-     - ``make check-pll`` item ``pll-supply`` on sign-off's voltage files, 0.36% against
-       2%, and its self-test ``make checks-selftest`` with ``VSS`` raised to 20 mV at the
-       PLL
+     - ``make check-pll`` item ``pll-supply`` on sign-off's voltage files of variant
+       ``base``, 0.36% against 2% (run record "Top sign-off of the second layout"), and its
+       self-test ``make checks-selftest`` with ``VSS`` raised to 20 mV at the PLL
    * - R12
      - Band registers on the column tap are clocked 80 to 100 ps (FF) ahead of the
        partition registers they feed, so about 790 inputs miss hold and need about 3,000
@@ -132,11 +140,12 @@ check-floorplan`` on the placed databases of that variant.
      - medium
      - The band registers of a column hang on a branch delayed by the partition's clock
        latency from its abstract.
-     - ``make check-flat-timing``, hold at FF, which fails by 4.1 ps on 30 endpoints,
-       none of the worst 20 across a partition boundary, and the flow's clock report
-       (``make flow-top-clock-report``), which counts no hold buffer on a path into a
-       partition (2,504 buffers in the routed top, 1,529 in the run table's clock tree
-       row)
+     - ``make check-flat-timing`` on ``base-eco``, hold at FF, which passes at +3.6 ps
+       with none of the worst ten paths across a partition boundary (run record "ECO
+       rounds with pin access recomputed"), and the flow's clock report (``make
+       flow-top-clock-report``), which counts no hold buffer on a path into a partition
+       (2,504 buffers in the routed top of variant ``base``, 1,529 in the run table's
+       clock tree row)
    * - R13
      - "Back-to-back pairs" contradicted "channels between the pins", and 84 um SRAMs did
        not fit the southern half of a 155 um partition.

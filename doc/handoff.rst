@@ -3,8 +3,8 @@ Hand-off views
 
 You receive ``fte_top`` as one hard block that holds eight placements of the hardened
 partition ``fte_stream`` and the PLL black box ``fte_pll``. ``make handoff`` collects
-every view of both levels from the signed-off databases of one flow variant into
-``build/handoff`` and lists them, with their checksums and sources, in
+every view of both levels from the databases of one flow variant that sign-off has read
+into ``build/handoff`` and lists them, with their checksums and sources, in
 ``build/handoff/MANIFEST``. Nothing under ``build`` is kept in the repository.
 
 Building the views

@@ -6,11 +6,17 @@ and the PLL ``fte_pll`` inside it. These notes tell you how to take it into the 
 ports and their behaviour are given in the interface chapter, and its floorplan, clock
 trees, power grids and scan chains as built are described in the specification chapter.
 
-The block is **not signed off**. The README and ``signoff/pending`` list every open item
-with its figure, and the last section below sums up the open items and what was not
-checked. Figures are from the current layout (flow variant ``base``) and name the run
-record that measured them. A routed-database ECO stage is being added at both levels and
-will write variant ``base-eco``, so figures of the layout can still change.
+The partition is signed off. ``make signoff-stream`` gives SIGNOFF PASS on its ECO result
+(flow variant ``base-eco``, run record "ECO rounds with pin access recomputed"). The top is
+not signed off yet. Sign-off of its ECO result (run 7 in the same record) has one miss,
+listed in ``signoff/pending``, in shift-mode hold at FF (-5.7 ps on 13 paths from the
+sample inputs). The flow now gives such paths from input ports 16 ps more hold margin, and
+no run of the flow with it has been recorded yet. The last section below sums up the open
+items and what was not checked.
+
+Every figure below names the run record that measured it. Figures that the ECO does not
+change, or that no check has yet measured on its result, come from the top's second layout
+(variant ``base``).
 
 Outline and pins
 ----------------
@@ -51,7 +57,7 @@ signal pin lies within the band between the two rows of partitions (y = 194.40 t
      - M9
 
 The west pins sit in the two gaps that the PLL's 10 um ring leaves in the band, so no net
-but the PLL's own crosses the ring. In the current layout the north gap holds
+but the PLL's own crosses the ring. In the layout the north gap holds
 ``ref_clk``, ``scan_clk``, ``scan_en``, ``scan_in[8:0]`` and ``scan_in[15:10]``, and
 the south gap holds ``scan_in[9]``, ``test_mode`` and ``scan_out[15:0]``. The pin placer
 sets the order within an edge, and it can change when the block is built again, so take
@@ -122,10 +128,10 @@ each net as ideal sources.
      - ``VDD_PLL``
      - Run record
    * - ``fte_stream`` (limit 1%)
-     - 0.80%
-     - 0.88%
+     - 0.81%
+     - 0.89%
      -
-     - Partition ECO on the routed database
+     - ECO rounds with pin access recomputed
    * - ``fte_top`` (limit 2%)
      - 1.78%
      - 1.71%
@@ -137,9 +143,10 @@ each net as ideal sources.
      - 0.36% with the ``VSS`` rise
      - same, ``make check-pll``
 
-The partition misses its share. Its worst point is the port clock tree's delay chain,
-whose buffers stand stacked at one spot. All figures are static drops and rest on the
-estimated SRAM and PLL currents.
+Both levels are within their shares. The partition's worst point is the trunk buffer of
+its port clock tree. Sign-off of the top's ECO result read the same 1.78% on VDD (run 7 in
+the run record "ECO rounds with pin access recomputed"). All figures are static drops and
+rest on the estimated SRAM and PLL currents.
 
 Clocks
 ------
@@ -179,7 +186,7 @@ and are quasi-static. The divider is written only while ``pll_reset`` is 1, and 
 mode ``pll_clamp`` holds ``pll_reset`` at 1 and the other pins at 0. ``lock`` is
 asynchronous and is synchronized on both clocks. The PLL output drives only
 ``u_core_clk_mux``, within its 15 fF limit. The mean fabric clock arrival above and the
-``ref_clk`` slew come from sign-off's timing of the current layout (run record "Top
+``ref_clk`` slew come from sign-off's timing of the second layout (run record "Top
 sign-off of the second layout").
 
 Power-on and reset order
@@ -246,7 +253,7 @@ ports from the chip's clock.
      - ``core_clk``
      - static, within 0.889 ns, no hold check
      - 0.1 / 0 ns, within 0.889 ns
-   * - every other input and output
+   * - ``scan_in``, ``scan_out``, the reset pins and every fabric data port
      - shift
      - ``scan_clk``
      - 1.0 / 0 ns
@@ -254,8 +261,46 @@ ports from the chip's clock.
 
 In shift mode the tester holds ``fabric_clk`` and ``ref_clk`` low, and the reset pins pass
 straight through the synchronizers, so they are timed like the other inputs. In the
-current layout the fabric port registers lie within 11.6 ps of their mean at SS, against
+second layout the fabric port registers lie within 11.6 ps of their mean at SS, against
 100 ps allowed (run record "Top sign-off of the second layout").
+
+Inside the block, every partition port is budgeted against the band registers under its
+column (``constraints/fte_stream_func.sdc`` and ``constraints/fte_stream_shift.sdc``),
+counted from the mean clock arrival at the partition's registers. The specification
+chapter derives them under Partition port budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Partition ports
+     - Mode
+     - Input delay, max / min
+     - Output delay, max / min
+   * - ``rst_n``, ``smp_*``, ``ctl_*``, ``cfg_*``, ``acc_rd_*``
+     - func, shift
+     - 400 / 0 ps
+     -
+   * - ``res_*``, ``sts_busy``
+     - func, shift
+     -
+     - 400 / -20 ps
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 400 / 0 ps
+     - 400 / -20 ps
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 1,000 / 0 ps
+     - 1,000 / 0 ps
+
+``make handoff`` derives from the top's layout the budgets that hold in all eight
+placements, and the hand-off chapter explains how. This is a known weakness. On the
+hand-off of the second layout (variant ``base``) the derived minimum delays of the
+result and scan outputs fall short of these committed budgets in some placements, so the
+partition's own sign-off does not cover those paths. The top's sign-off times them with
+the partition's Liberty views, and the flat timing check times them across both levels
+in the functional mode only.
 
 Test mode and scan
 ------------------
@@ -268,11 +313,15 @@ clock edge while ``scan_en`` is 1.
 
 The block has 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by location.
 Each takes 395 or 396 of the top's flops and two chains of one partition, with lock-up
-latches where a chain changes clock tree or crosses a partition edge. Every flop drives
-the chain from its inverting output, so a chain with an odd bit count inverts the data
-from ``scan_in`` to ``scan_out``. The stitch's chain report and ``make scan-sim-top`` on
-the final netlist give these chains for the current layout (run record "Top sign-off of
-the second layout"):
+latches where a chain changes clock tree or crosses a partition edge. A latch on the core
+tree that feeds a partition's ``scan_in`` stands beside that pin and is clocked from the
+partition's own ``clk`` net, and the others stand beside the element before them on its
+clock (specification chapter, Scan chains and lock-up latches). Every flop drives the
+chain from its inverting output, so a chain with an odd bit count inverts the data from
+``scan_in`` to ``scan_out``. The stitch's chain report and ``make scan-sim-top`` on the
+final netlist give these chains for the second layout (run record "Top sign-off of the
+second layout"). The ECO changes no chain's order or length, and ``make scan-sim-top`` has
+not run on its result.
 
 .. list-table::
    :header-rows: 1
@@ -333,13 +382,13 @@ transparent while the clock is low and add no bit. A full load of 5,767 bits tak
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels in ``build/handoff`` from the signed-off
-variant and lists each file, with its checksum, source database and commit, in
-``build/handoff/MANIFEST``. The hand-off chapter lists every view: the assembled and the
-partition's GDS, the LEF abstracts, Liberty at SS, TT and FF, the final netlists, sign-off's
-SPEF of each corner, the SDC of each mode, the PLL's views, the partition budgets of each
-mode that hold in all eight placements, and the flat timing reports at SS and FF. A missing
-or empty view fails the target.
+``make handoff`` collects the views of both levels in ``build/handoff`` from one flow
+variant (``base-eco`` unless you name another) and lists each file, with its checksum,
+source database and commit, in ``build/handoff/MANIFEST``. The hand-off chapter lists
+every view: the assembled and the partition's GDS, the LEF abstracts, Liberty at SS, TT
+and FF, the final netlists, sign-off's SPEF of each corner, the SDC of each mode, the PLL's
+views, the partition budgets of each mode that hold in all eight placements, and the flat
+timing reports at SS and FF. A missing or empty view fails the target.
 
 Each Liberty view is written from the routed database in a session with one corner
 loaded and from constraints without driving cells, so that every view carries its own
@@ -388,27 +437,32 @@ Estimated figures
 Open items and what was not checked
 -----------------------------------
 
-- Sign-off fails at both levels. The partition, after its ECO, misses hold by up to 18.4 ps
-  at FF on 12 endpoints and slew on one pin (0.329 ns against 0.32 ns). The top misses setup
-  on nine lock-up latch endpoints at partitions' ``scan_in`` pins (-120.4 ps at SS in the
-  functional mode), hold by up to 4.9 ps on one path, shift-mode hold at 169 synchronizer
-  inputs (-104.0 ps at SS) and clock pin slew on one pin. ``signoff/pending`` gives each
-  figure.
-- Flat timing across both levels (``make check-flat-timing``) fails with -201.3 ps of
-  setup at SS on the same lock-up latch paths and -4.1 ps of hold at FF on 30 endpoints,
-  and counts 7,629 drivers without parasitics, most of them the tree builder's unconnected
-  dummy loads.
+- The top's sign-off run on its ECO result (run 7 in the run record "ECO rounds with pin
+  access recomputed") misses shift-mode hold at FF by 5.7 ps on 13 of 13,486 endpoints,
+  the paths from ``smp_data[*]`` into ``u_sample_fifo.sample_data[*]``. The ECO had left
+  them at +8.0 ps on its estimates, and the route then moved the fabric tree by about
+  14 ps. The flow now gives shift-mode hold paths from input ports 16 ps more margin, and
+  no run of the flow with it has been recorded yet. That sign-off run had not finished
+  its ``drc``, ``levels`` and ``goals`` checks, so its verdict is not recorded, and DRC was
+  last read on the second layout.
+- The partition budgets that the top's layout gives fall short of the partition's
+  committed minimum delays on the result and scan outputs in some placements (see `Port
+  budgets`_).
+- ``make check-pll``, ``make check-figures``, ``make scan-sim-top`` and ``make handoff``
+  have not run on the ECO results, and ``make check-floorplan`` reads only the placed
+  database. In the second layout ``pll_clamp`` stood about 410 um east of the PLL ring,
+  against its fence beside the ring (``make check-floorplan`` fails its
+  ``pll-neighbours`` item). The ECO moves it back into the fence, which no check has
+  judged yet.
+- Flat timing across both levels (``make check-flat-timing``) passes on the ECO results,
+  with 0.0 ps of setup at SS at the lock-up latch ends and +3.6 ps of hold at FF (run
+  record "ECO rounds with pin access recomputed"). It times the functional mode only.
 - The IR drop of the two levels was analysed apart, so the sum at one cell was not
-  measured. Adding the worst figures of both levels gives 3.37% on ``VSS``, over the 3%
-  of the rail. Only static drop was analysed, without the package.
+  measured. Adding the worst figures of both levels gives 2.59% on ``VDD`` and 2.60% on
+  ``VSS``, within the 3% of the rail. Only static drop was analysed, without the package.
 - No capture mode is constrained, so capture with ``test_mode`` at 1 and ``scan_en`` at 0
   is not timed, and no test patterns or fault coverage exist.
-- ``pll_clamp`` was placed about 410 um east of the PLL ring in the current layout,
-  against its fence beside the ring (``make check-floorplan`` fails its
-  ``pll-neighbours`` item).
-- The PLL keep-out check's branch for routed wires was changed after its self-test last
-  ran, and has not been seen to fail on a doctored routed database.
-- The top was built against the partition views of an earlier partition layout with the
-  same LEF, and judged by sign-off with the views of the current one.
+- The top's layout is built against the partition's views before its ECO, with the same
+  outline and pins, and its ECO and sign-off read the views of the partition's ECO result.
 - The ASAP7 kit has no antenna rules, so antennas were not checked, and neither was
   electromigration.

@@ -367,10 +367,11 @@ Floorplan and clocking
 
 This section describes the layout as built. The outlines are derived here from the frozen
 netlist and the partition's abstract, and are fixed in the floorplan scripts from RTL
-freeze on, so a closure change cannot grow them. Measured figures come from the current
-layout of each level (flow variant ``base``) and name the run record that measured them. A
-routed-database ECO stage is still being added at both levels, so the measured figures can
-change with it while the derivations stay.
+freeze on, so a closure change cannot grow them. Each level is finished by an ECO on its
+routed database (see `ECO on the routed databases`_), and its result, flow variant
+``base-eco``, is what sign-off, the top and the hand-off read. Every measured figure names
+the run record that measured it. Figures that the ECO does not change, or that no check has
+yet measured on its result, come from the layout before it (variant ``base``).
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
@@ -454,8 +455,9 @@ top.
    ``make picture-stream`` draws it with ``doc/figures/layout_picture.py`` from
    ``build/flow/results/asap7/fte_stream/VARIANT/6_final.odb``.
 
-After routing, the cells take 9,997 um2 and the core is 60.8% full with the macros
-(partition sign-off in the run record "Partition port register tree").
+After the ECO the cells take 10,030 um2 and the core is 60.9% full with the macros
+(``make signoff-stream`` on variant ``base-eco``, run record "ECO rounds with pin access
+recomputed").
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -501,12 +503,15 @@ partitions' pins start 65 um from the west end of each pin edge, so those of ``u
 and ``u_stream4`` begin at x = 67.16 um, 5.0 um east of the ring.
 
 The core clock mux and ``pll_clamp`` are given an exclusive fence east of the ring (x =
-62.16 to 70.80 um, level with the PLL body). In the current layout the clock mux stands in
+62.16 to 70.80 um, level with the PLL body). In the second layout the clock mux stands in
 the fence at x = 69 um, but the 27 cells of ``pll_clamp`` were placed at x = 474 to 479
-um, about 410 um east of the ring. ``make check-floorplan`` on the placed top of the
-second layout fails its ``pll-neighbours`` item for this reason. The clamp's outputs are
-quasi-static and the sign-off run of that layout reports no miss on the PLL control pins,
-but the layout does not match the intended floorplan here.
+um, about 410 um east of the ring, because the region had no group and the legalizer never
+held its members to it. ``make check-floorplan`` on the placed top of the second layout
+fails its ``pll-neighbours`` item for this reason. The top's ECO moves every member that
+lies outside the fence back into it (run record "Top ECO on the routed database").
+``make check-floorplan`` reads the placed database, so it has not judged the ECO result.
+The clamp's outputs are quasi-static, and neither layout's sign-off run reports a miss on
+the PLL control pins.
 
 The top's own cells take 13.9% of the core area beside the macros, and the core is 87.1%
 full with the macros (``make check-figures`` in the run record "Top sign-off of the second
@@ -582,36 +587,19 @@ with a hold margin of 15 ps.
      - 205.1 to 221.8 ps
      - same
    * - Port registers, worst distance from the mean
-     - 34.2 ps, none of 228 over 44.4 ps (76.6 ps before the ECO)
-     - 20.4 ps, none over
-     - Partition ECO on the routed database
+     - 33.3 ps, none of 228 over 44.4 ps
+     - 21.3 ps, none over
+     - ECO rounds with pin access recomputed (``make signoff-stream``, variant ``base-eco``)
    * - Clock pin slew at TT
      - 39.1 ps (limit 60 ps)
      -
      - same
 
-The port register skew at SS is a sign-off miss of the layout before the ECO. At TT and FF
-only the chains' end registers are over, which the port tree does not count and sign-off
-does.
-
-The ECO stage on the routed partition (``flow/fte_stream/eco.tcl``, run record "Partition
-ECO on the routed database") times every register's clock at SS and FF, hangs the five
-port registers that sit on the main tree (the chains' end registers among them) on the
-nearest port leaf, and bypasses as many delay stages of the port tree as keep the worst
-port register nearest the mean. Each bypassed stage saves the delay of the stage after
-it, since the first stage's slow input passes on. One stage of six was bypassed, and the
-other five stand 5 um apart on a line that ends at the trunk, where in one spot they had
-made the block's worst drop. After the full reroute, sign-off read the port registers
-within 34.2 ps of the mean at SS, 25.1 ps at TT and 20.4 ps at FF, and the drop at 0.80%
-on VDD and 0.88% on VSS, both at the trunk buffer.
-
-That first round is routed again in full (variant ``base-eco1``). The full route moves the
-clock wires, so a second round (variant ``base-eco``) repairs hold and slew on the rerouted
-parasitics, puts a buffer halfway along a wire whose load breaks the slew limit on its
-extracted parasitics, recomputes pin access and routes its changes. Sign-off passes on
-its result: setup +43.6 ps at SS, hold +8.0 ps at FF, port registers within 33.3 ps of the
-mean at SS, drop 0.81% on VDD and 0.89% on VSS (run record "ECO rounds with pin access
-recomputed").
+Before the ECO the port registers stood up to 76.6 ps from the mean at SS (run record
+"Partition ECO on the routed database"). Five of them, the chains' end registers among
+them, hung on the main tree, which the port tree builder does not count and sign-off
+does. The partition's ECO moves them onto the port tree and shortens its delay chain (see
+`ECO on the routed databases`_).
 
 Top clock trees
 ~~~~~~~~~~~~~~~
@@ -684,8 +672,12 @@ balance") reads:
      - 2,504, none
      -
 
-Sign-off holds clock pin slew to 60 ps at TT, and one band register's clock pin misses it
-at 77.2 ps (run record "Top sign-off of the second layout").
+Sign-off holds clock pin slew to 60 ps at TT. In the second layout one band register's
+clock pin missed it at 77.2 ps (run record "Top sign-off of the second layout"), because
+the register hung on a branch net, a ``BUFx12f`` that drove ten leaf buffers 43 um away.
+The top's ECO moves it to the nearest leaf, 4.6 um away, and sign-off of the ECO result
+finds no clock pin over the limit (run 7 in the run record "ECO rounds with pin access
+recomputed").
 
 Power grids and bumps
 ~~~~~~~~~~~~~~~~~~~~~
@@ -788,12 +780,12 @@ the 5 mA of its abstract.
      - Where, run record
    * - ``fte_stream``
      - VDD
-     - 0.80% (5.58 mV)
+     - 0.81% (5.67 mV)
      - 1%
-     - ``clkbuf_port_trunk``, Partition ECO on the routed database
+     - ``clkbuf_port_trunk``, ECO rounds with pin access recomputed
    * - ``fte_stream``
      - VSS
-     - 0.88% (6.13 mV)
+     - 0.89% (6.24 mV)
      - 1%
      - same
    * - ``fte_top``
@@ -819,10 +811,12 @@ the 5 mA of its abstract.
 
 Before the ECO the partition missed its 1% at the port tree's delay chain, whose buffers
 stood stacked at one spot (1.06% on VDD and 1.66% on VSS). Spread 5 um apart, they leave
-the worst drop at the trunk buffer, within the limit. The two levels were analysed apart,
-each with ideal supplies at its own boundary, so no figure measures the sum at one cell.
-Adding the worst figures of both levels gives 2.58% for VDD and 2.59% for VSS, within the
-3% of the rail.
+the worst drop at the trunk buffer, within the limit. The top's figures are those of its
+second layout, and sign-off of its ECO result read the same 1.78% on VDD (run 7 in the run
+record "ECO rounds with pin access recomputed"). The two levels were analysed apart, each
+with ideal supplies at its own boundary, so no figure measures the sum at one cell. Adding
+the worst figures of both levels gives 2.59% for VDD and 2.60% for VSS, within the 3% of
+the rail.
 
 Scan chains and lock-up latches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -845,27 +839,194 @@ the top's 6,323 scan flops (395 or 396) and two consecutive chains of one partit
 holds 5,766 or 5,767 bits. Within a chain the top's flops are grouped by clock tree (core
 or fabric), the two stages of a synchronizer stay together, and no chain ends on a
 synchronizer's first stage. A ``DLLx1`` lock-up latch, transparent while its clock is low,
-stands where a chain changes clock tree and where it enters or leaves a partition. The
-current layout has 54 of them, three or four a chain. Each scan port has a ``BUFx2`` at
-its pin. At 200 MHz a chain of 5,767 bits loads in 28.8 us.
+stands where a chain changes clock tree and where it enters or leaves a partition, so that
+the next element's hold does not depend on the skew between the two clocks. The layout has
+54 of them, three or four a chain. Each scan port has a ``BUFx2`` at its pin. At 200 MHz a
+chain of 5,767 bits loads in 28.8 us.
+
+The stitch places each latch beside the element before it and clocks it from that
+element's clock net. For the 27 latches on the core tree that feed a partition's
+``scan_in``, that was a band or centre leaf, which runs later than the partition's ``clk``
+pin by the partition's clock latency. Such a latch opened half a period after that leaf,
+and its path across the long wire to the partition's first register missed setup in the
+functional mode by up to 121.3 ps at SS in the second layout (run record "Top sign-off of
+the second layout"). The top's ECO therefore moves each of them beside the pin it feeds
+and clocks it from that partition's ``clk`` net through a ``BUFx4`` of its own, so it opens
+half a period after the partition's clock pin. On the ECO result these paths pass, and the
+paths into the latches' ``D`` pins read 0.0 ps at SS, where the latches borrow time (run 7
+in the run record "ECO rounds with pin access recomputed"). The latches on the fabric tree
+stay where the stitch put them, since they mark crossings that the crossing list names.
+
+In shift mode ``scan_clk`` reaches the fabric registers through the fabric tree and the
+core registers through the core tree, which part at the ``scan_clk`` pin. Every crossing
+between them carries the derating of both whole trees, and in the second layout 164
+endpoints at the FIFO pointer synchronizers' first stages, the core registers that read
+the FIFO words and a few scan hops between band columns missed hold by up to 99.1 ps at
+SS. Delaying one tree only moves the miss, since paths in both directions miss by about
+the same amount. The top's ECO puts delay cells in front of the failing pins instead (see
+`ECO on the routed databases`_).
 
 ``make scan-sim-stream`` and ``make scan-sim-top`` shift a pattern through every chain of
 the final netlists, and at the top they check that the PLL control pins stay constant.
-Both passed on the current layout (run record "Top sign-off of the second layout"), and
-``make scan-sim-stream`` passed on the partition's ECO result. Two timing misses stand on
-the scan paths in that run. The lock-up latches in front of a
-partition's ``scan_in`` take the band's late clock branch, while the partition's ``clk``
-pin is clocked early from the tap, and seven such paths miss setup by up to 121.3 ps at SS
-in the functional mode. In shift mode 164 endpoints at the FIFO pointer synchronizers'
-first stages miss hold by up to 99.1 ps at SS.
+Both passed on the second layout (run record "Top sign-off of the second layout"), and
+``make scan-sim-stream`` passed on the result of the partition's first ECO round (run
+record "Partition ECO on the routed database"). ``make scan-sim-top`` has not run on the
+top's ECO result.
 
-The top's ECO stage (``flow/fte_top/eco.tcl``) moves each latch on the core tree that
-feeds a partition's ``scan_in`` beside that pin and clocks it from the partition's own
-``clk`` net through a ``BUFx4``, so that it opens half a period after the partition's clock
-pin rather than the band's. That ECO has not reached a routed database yet (run record
-"Top ECO on the routed database"). Shift-mode hold does not yield to delaying either tree,
-since paths in both directions between the fabric and core trees miss by about the same
-amount.
+ECO on the routed databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels are finished by an ECO on the routed database, which writes flow variant
+``base-eco``. Its scripts load the routed block with its extracted parasitics at SS and
+FF, make their edits, repair slew, capacitance and hold, legalize the new and changed cells
+with every other cell held in place, and route again (``flow/lib/eco.tcl``).
+
+The ECO computes pin access again for every pin before its incremental global route, as
+the flow's global route step does. Without that, detailed routing stopped with DRT-1231 (a
+pin without an access point) in every earlier attempt, also on pins that the ECO had not
+touched. Should DRT-1231 still come, the wires of the named pins' nets are destroyed and
+the route runs again, up to three attempts. With pin access recomputed the router
+reroutes the whole block, which takes about 30 minutes on the partition (run record "ECO
+rounds with pin access recomputed").
+
+The partition's ECO (``flow/fte_stream/eco.tcl``) runs in two rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 44 24
+
+   * - Round
+     - Target, variant
+     - Edits
+     - Routing
+   * - 1
+     - ``make flow-stream-eco-reroute``, ``base-eco1``
+     - Hangs the port registers that sit on the main tree on the nearest port leaf,
+       bypasses the delay stages of the port tree that keep the worst port register
+       nearest the mean, spreads the other stages 5 um apart on a line that ends at the
+       trunk, repairs slew and hold
+     - Every signal net routed again in full by the flow's own steps
+   * - 2
+     - ``make flow-stream-eco-round2``, ``base-eco``
+     - The same script on the first round's result: hold and slew repaired on the
+       rerouted parasitics, and a buffer halfway along every wire whose load breaks the
+       slew limit on its extracted parasitics
+     - Incremental, with pin access recomputed
+
+Each bypassed stage of the delay chain saves the delay of the stage after it, since the
+first stage's slow input passes on. The first round bypassed one stage of six (run record
+"Partition ECO on the routed database"). Its full route moved the clock wires, so its hold
+repair, judged on the parasitics of before, came out at -18.4 ps at FF, and the second
+round repairs on the rerouted parasitics. The wire split is needed because
+``repair_design`` judges a wire by its estimate, and it had left a 50 um detour of 29 fF at
+0.334 ns against 0.32 ns at SS.
+
+The top's ECO (``make flow-top-eco-steps``) starts from the routed second layout (variant
+``base``) and reads the partition's ECO views. The two modes need different fixes and one
+session reads one mode, so it runs in two sessions. The first
+(``flow/fte_top/eco_guard.tcl``) reads the functional constraints. It sizes up or swaps to
+a faster threshold voltage the cells on functional paths within 10 ps of failing at SS,
+adding no buffer or net, and writes the swaps. The paths into the partitions' ``scan_in``
+are left out, since the second session clocks their lock-up latches anew. It then writes
+every net whose driver, and every register input pin, has less than 150 ps of functional
+setup slack at SS.
+
+The second session (``flow/fte_top/eco.tcl``) reads the shift-mode constraints, where
+``scan_clk`` clocks both trees and every crossing between them is timed. In order, it:
+
+- repeats the first session's swaps;
+- moves the lock-up latches on the core tree ahead of the partitions' ``scan_in`` pins
+  and clocks them from the partitions' own ``clk`` nets (see `Scan chains and lock-up
+  latches`_);
+- moves the members of the PLL-side fence that lie outside it back into it;
+- moves a register whose clock pin slew is over 66 ps at SS on a branch net to the output
+  of the nearest buffer on that net, or upsizes the driver of a leaf net;
+- repairs slew and capacitance on placement estimates, with ``test_mode``, ``scan_en``
+  and the PLL's ``lock`` freed from case analysis, because a moved cell's nets still carry
+  their old extracted wires (the clamp's inputs came out at 1.5 ns of slew);
+- puts ``BUFx2`` delay cells in front of each register pin that misses the shift-mode
+  hold margin at SS or FF, in up to ten passes that time both corners again;
+- repairs slew and capacitance once more with the guarded nets left alone, legalizes and
+  routes.
+
+The failing shift-mode pins end asynchronous crossings in the functional mode, bound at one
+period with hundreds of picoseconds to spare, so a delay cell in front of the pin alone
+changes no other path. A guarded pin gets none. Its failing paths get the cells in front of
+their first cell input whose net is not guarded, which on a FIFO word is the read
+multiplexer's input from the fabric-clocked word. The flow's general hold repair is left
+out of this session, because in shift mode it added 1,873 to 1,956 hold buffers, some of
+them on paths that bind the functional setup (run record "Top ECO on the routed
+database"). Run 7 put in 1,188 delay cells. Runs 5 and 7 below are those of the run record
+"ECO rounds with pin access recomputed".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 26 44
+
+   * - Margin
+     - Value
+     - Setting
+     - Reason
+   * - Hold margin
+     - 8 ps
+     - ``FLOW_STREAM_ECO_HOLD_MARGIN``, ``FLOW_TOP_ECO_HOLD_MARGIN``
+     - Hold is repaired at SS and FF to this much above zero, which leaves room for the
+       change that routing brings to wires the session only estimates. The partition's
+       second round kept all of it (+8.0 ps at FF at sign-off).
+   * - Extra hold margin on paths from input ports
+     - 16 ps
+     - ``FLOW_TOP_ECO_PORT_HOLD_EXTRA``
+     - An input port's delay is referenced to the ideal clock edge, while its register
+       sees the routed tree. The route moved the fabric tree by about 14 ps at FF in run
+       7, which took that much from these paths alone.
+   * - Functional setup guard
+     - 150 ps
+     - ``FLOW_TOP_ECO_GUARD_PS``
+     - Shift-mode delay cells on a path that binds the functional setup cost that setup.
+       Placed unguarded, the first top ECO's hold buffers left -36.3 ps of functional
+       setup at SS.
+   * - Functional setup margin
+     - 10 ps
+     - ``FLOW_TOP_ECO_SETUP_MARGIN``
+     - A path this near failing can cross zero when the ECO's route moves it, as one
+       reduce-tree path did in run 5 (-0.08 ps). Run 7 swapped 34 cells for this margin.
+
+The results, with the run record "ECO rounds with pin access recomputed" for both (run 7
+for the top, whose sign-off run had not finished its ``drc``, ``levels`` and ``goals``
+checks at that record):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Figure
+     - Partition, ``make signoff-stream``
+     - Top, run 7
+   * - Verdict
+     - SIGNOFF PASS
+     - not recorded
+   * - Setup, functional, SS
+     - +43.6 ps
+     - 0.0 ps at the lock-up latches' ``D`` pins, where they borrow time
+   * - Hold, functional, FF
+     - +8.0 ps
+     - pass (+4.4 ps in the flow's routed timing)
+   * - Hold, shift
+     - +8.0 ps at FF
+     - -5.7 ps at FF on 13 of 13,486 endpoints, SS and TT pass
+   * - Clock pin slew, TT
+     - 39.1 ps
+     - pass
+   * - IR drop, VDD
+     - 0.81%
+     - 1.78%
+
+The 13 endpoints that miss are the paths from ``smp_data[*]`` into
+``u_sample_fifo.sample_data[*]``, which the ECO had left at +8.0 ps at FF on its estimates
+before the route moved the fabric tree. The extra margin on paths from input ports was
+added to the flow for them, and no run of the flow with it has been recorded yet.
+``make check-flat-timing`` passes on both ECO results, with 0.0 ps of setup at SS (the
+lock-up latch ends) and +3.6 ps of hold at FF (same run record).
 
 Budgets
 ~~~~~~~
@@ -933,8 +1094,15 @@ sides.
      - -20 ps
 
 The inputs are driven by a ``BUFx2_ASAP7_75t_L`` and every output carries 10 fF. The
-scan ports are budgeted like the others, since the partition chains link through the
-top.
+scan ports are budgeted like the others in the functional mode, since the partition
+chains link through the top. In shift mode (``scan_clk``, 5.0 ns) the scan ports get
+1,000 ps outside with a minimum of 0 ps, and the other ports keep the budgets above.
+
+The hand-off chapter derives the budgets that the top's layout gives each placement. On
+the hand-off of the second layout (variant ``base``) the minimum delays of the result and
+scan outputs fall short of the committed minimums in some placements, so the partition's
+own sign-off does not cover those paths of the top. The flat timing check (``make
+check-flat-timing``) times them across both levels in the functional mode only.
 
 Sizing parameter
 ----------------
