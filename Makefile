@@ -65,7 +65,7 @@ ci-early-top:
 	$(SIGNOFF) run signoff/fte_top.toml -D variant=ci -D stream_variant=ci --early $(CI_FLOW)/fte_top/ci/1_synth.v -j $(JOBS) --out build/signoff/fte_top.early
 
 # CI: every step runs, and the summary says which failed
-CI_STEPS ?= model-check cases-check bench bench-stream coverage mutants mutants-stream fourstate fourstate-selftest ci-flow ci-floorplan-selftest ci-early-stream ci-early-top
+CI_STEPS ?= model-check cases-check bench bench-stream coverage mutants mutants-stream mutant-proofs mutant-proofs-selftest fourstate fourstate-selftest ci-flow ci-floorplan-selftest ci-early-stream ci-early-top
 ci:
 	tests/run_ci.sh $(CI_STEPS)
 
@@ -77,6 +77,15 @@ fourstate:
 # The four-state check fails on two faulty copies of the RTL
 fourstate-selftest:
 	tests/fourstate/selftest.sh
+
+# Proofs behind the partition's surviving mutants (sby, one thread)
+.PHONY: mutant-proofs mutant-proofs-selftest
+mutant-proofs:
+	tests/formal/run.sh
+
+# Each proof fails on a doctored copy of the RTL or of its check
+mutant-proofs-selftest:
+	tests/formal/run.sh --selftest
 
 # Full build and sign-off: every level from a clean checkout to GDS, the routed-database ECO of
 # each level, the sign-off command at both levels in every mode on the ECO results, the hand-off

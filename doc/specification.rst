@@ -362,6 +362,57 @@ input stage while the core is in reset and blocks the packets behind it.
 If a core packet was sent too early, a fabric reset clears it without touching the
 PLL, and you can start again at step 2.
 
+Surviving mutants
+-----------------
+
+The partition's mutant run (``make mutants-stream``) leaves four of its drawn mutants
+uncaught. Two of them change nothing at the partition's ports in the functional mode,
+and ``make mutant-proofs`` proves the property that each of them rests on. The other
+two change only what the interface chapter leaves open, so no testbench case written
+from it can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - 6, all modules
+     - Clock inverted at the clock gate of shadow word group 14
+     - The group is written at the falling edge, half a cycle early. The main line
+       reads the shadow line only in a boundary cycle, and no shadow group is written
+       in a boundary cycle (proof ``shadow_write``), so every load sees the same words.
+       In shift mode (``scan_en`` at 1) the group would be clocked on the falling edge,
+       but the mutant run holds ``scan_en`` at 0.
+   * - 19, all modules
+     - Bit 1 of ``next_shift`` inverted after its load select
+     - The bit is inverted in every cycle from the commit on, and ``run_shift`` takes it
+       exactly four cycles later, after an even number of inversions. A copy that
+       follows the mutant equals ``run_shift`` whenever ``run_valid`` is 1 and gives
+       the same ``line_valid`` in every cycle (proof ``next_shift``).
+   * - 99, control
+     - ``phase_count`` reset to 1
+     - The four-cycle period runs one cycle ahead after a reset. Its position is not
+       specified, and every port time that depends on it is given as a range over the
+       four phases (correlate and recompute timing, search budget).
+   * - 103, control
+     - ``res_data`` loaded with the send beat whenever no readout is pending
+     - ``res_data`` changes only in cycles in which ``res_valid`` is 0 (proof
+       ``res_data``), and the interface chapter gives its content only in a cycle with
+       ``res_valid`` at 1. The reduction tree passes a partition's result only with
+       its ``res_valid``, so the top's ports do not change either.
+
+Each proof binds a check module from tests/formal to the unmodified RTL of the
+correlator or the result port, leaves every input of that module free after a reset,
+and runs SymbiYosys with the ``abc pdr`` engine on one thread (results in
+build/formal/proofs). The step from each property to the ports is read from the RTL.
+The shadow line feeds only the main line's boundary load, ``next_shift`` feeds only
+``run_shift``, and ``run_shift`` feeds only ``line_valid`` and itself. The target
+fails on a failed or undecided proof. ``make mutant-proofs-selftest`` shows each proof
+failing on a doctored copy of the RTL (the boundary moved into phase 1) or of its check
+(the shift bit inverted once at the load, ``res_data`` compared in every cycle).
+
 Floorplan and clocking
 ----------------------
 

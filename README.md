@@ -125,7 +125,8 @@ run. It takes about six hours and runs outside CI.
 
 Other targets: `make flow-stream-final`, `make handoff-stream`, `make flow-top-place`,
 `make flow-top-route`, `make flow-top-final`, `make handoff-top`, `make check-floorplan`,
-`make scan-selftest`, `make checks-selftest`, `make fourstate-selftest`, `make cases`,
+`make scan-selftest`, `make checks-selftest`, `make fourstate-selftest`, `make
+mutant-proofs` and `make mutant-proofs-selftest` (the proofs behind the surviving mutants), `make cases`,
 `make picture`, `make picture-stream`, `make flow-stream-eco-reroute`, `make
 flow-stream-eco-round2` and `make flow-top-eco-steps` (the ECO stages), `make handoff` and `make handoff-selftest`, and `make
 flow-stream-steps` and `make flow-top-steps`, which rerun named ORFS steps (FLOW_STEPS) from a
