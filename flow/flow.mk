@@ -220,7 +220,11 @@ flow-stream-steps:
 FLOW_ECO_VARIANT = $(FLOW_VARIANT)-eco
 # Incremental routing of 397 hold buffers in the correlator's shadow lines left pins that the
 # router could not reach (DRT-1231) on two D inputs there, which the file of kept pins names.
-FLOW_STREAM_ECO_HOLD_MARGIN ?= 8
+# The hold margin covers the drift of the route after the repair: a clean rebuild's second
+# round left two correlator paths at -2.1 ps FF from +8 ps estimated
+FLOW_STREAM_ECO_HOLD_MARGIN ?= 12
+# Port register skew is aimed this many ps inside its limit, for the full reroute's drift
+FLOW_STREAM_ECO_SKEW_GUARD ?= 12
 FLOW_STREAM_ECO_KEEP_PINS ?= flow/fte_stream/eco_keep_pins.txt
 FLOW_TOP_ECO_HOLD_MARGIN ?= 8
 FLOW_STREAM_ECO_RESULTS = $(FLOW_WORK)/results/asap7/fte_stream/$(FLOW_ECO_VARIANT)
@@ -235,7 +239,7 @@ flow-stream-eco-steps:
 	$(FLOW_ORFS_STREAM) run RUN_SCRIPT=flow/fte_stream/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_LIB=$(CURDIR)/flow/lib \
 	  FLOW_ECO_ODB=$(FLOW_STREAM_RESULTS)/6_final.odb FLOW_ECO_SPEF=$(FLOW_STREAM_RESULTS)/6_final.spef \
 	  FLOW_ECO_SDC=$(FLOW_STREAM_SDC) FLOW_ECO_HOLD_MARGIN=$(FLOW_STREAM_ECO_HOLD_MARGIN) \
-	  FLOW_ECO_KEEP_PINS=$(FLOW_STREAM_ECO_KEEP_PINS) \
+	  FLOW_ECO_KEEP_PINS=$(FLOW_STREAM_ECO_KEEP_PINS) FLOW_ECO_SKEW_GUARD=$(FLOW_STREAM_ECO_SKEW_GUARD) \
 	  FLOW_ECO_OUT=$(abspath $(FLOW_STREAM_ECO_RESULTS))/6_1_fill.odb
 	cp $(FLOW_STREAM_RESULTS)/6_final.sdc $(FLOW_STREAM_ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_STREAM_RESULTS)/5_route.sdc $(FLOW_STREAM_ECO_RESULTS)/5_route.sdc
@@ -261,6 +265,7 @@ flow-stream-eco-reroute:
 	$(FLOW_ORFS_STREAM) run RUN_SCRIPT=flow/fte_stream/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_LIB=$(CURDIR)/flow/lib \
 	  FLOW_ECO_ODB=$(FLOW_STREAM_RESULTS)/6_final.odb FLOW_ECO_SPEF=$(FLOW_STREAM_RESULTS)/6_final.spef \
 	  FLOW_ECO_SDC=$(FLOW_STREAM_SDC) FLOW_ECO_HOLD_MARGIN=$(FLOW_STREAM_ECO_HOLD_MARGIN) FLOW_ECO_REROUTE=1 \
+	  FLOW_ECO_SKEW_GUARD=$(FLOW_STREAM_ECO_SKEW_GUARD) \
 	  FLOW_ECO_OUT=$(abspath $(FLOW_STREAM_REROUTE_RESULTS))/4_cts.odb
 	cp $(FLOW_STREAM_RESULTS)/4_cts.sdc $(FLOW_STREAM_REROUTE_RESULTS)/4_cts.sdc
 	cp -p $(FLOW_STREAM_RESULTS)/1_synth.v $(FLOW_STREAM_REROUTE_RESULTS)/1_synth.v

@@ -47,6 +47,7 @@ if {[llength $leaves] == 0} {
 foreach name $registers {
   set clock [[$block findInst $name] findITerm CLK]
   if {[string match clknet_port_leaf_* [[$clock getNet] getName]]} continue
+  if {[string match port_skew_* [[$clock getNet] getName]]} continue
   lassign [[$block findInst $name] getLocation] x y
   set nearest ""
   set best 1e18
@@ -158,6 +159,58 @@ foreach stage $remaining {
   $stage setLocation $x $trunk_y
   eco_note "delay stage [$stage getName] moved to ([expr {double($x) / $micron}], [expr {double($trunk_y) / $micron}])"
 }
+
+# Delay the clock pins of port registers that stay early. After a clean rebuild the port
+# registers spread from -61.2 to +38.0 ps about the mean at SS, wider than the 88.9 ps that
+# the limit allows on both sides, so no count of bypassed stages fits; a BUFx2 in front of
+# each early register's CLK pin takes it towards the mean. The target keeps
+# FLOW_ECO_SKEW_GUARD ps inside the limit, since the full reroute moves the tree.
+set target [expr {$limit - $::env(FLOW_ECO_SKEW_GUARD)}]
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delayed 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set early {}
+  foreach corner $::env(CORNERS) {
+    set sum 0.0
+    foreach name $clocked {
+      set sum [expr {$sum + [eco_arrival [get_pins $name/CLK] $corner]}]
+    }
+    set mean [expr {$sum / [llength $clocked]}]
+    set late -1e9
+    foreach name $registers {
+      set deviation [expr {[eco_arrival [get_pins $name/CLK] $corner] - $mean}]
+      set late [expr {max($late, $deviation)}]
+      if {$deviation < -$target} {
+        dict set early $name 1
+      }
+    }
+    puts [format "eco: port skew pass %d, %s: %d registers early, latest %+.1f ps" $pass $corner \
+      [llength [dict keys $early]] $late]
+  }
+  if {[dict size $early] == 0} break
+  foreach name [dict keys $early] {
+    set inst [$block findInst $name]
+    set clock [$inst findITerm CLK]
+    set leaf_net [$clock getNet]
+    lassign [$inst getLocation] x y
+    while {[$block findInst port_skew_${delayed}_] ne "NULL"} {
+      incr delayed
+    }
+    set buffer [odb::dbInst_create $block $master port_skew_${delayed}_]
+    $buffer setSourceType TIMING
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set local [odb::dbNet_create $block port_skew_${delayed}_net_]
+    $local setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $local
+    $clock disconnect
+    $clock connect $local
+    eco_note "port register $name: delay cell port_skew_${delayed}_ in front of its clock pin"
+    incr delayed
+  }
+}
+puts "eco: port register clock pins delayed, the last delay cell port_skew_[expr {$delayed - 1}]_"
 
 # Repair hold and slew with the changed tree
 eco_repair $::env(FLOW_ECO_HOLD_MARGIN) $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
