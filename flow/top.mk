@@ -92,10 +92,10 @@ flow-top-eco-steps:
 
 FLOW_TOP_ECO_GUARD_PS ?= 150
 FLOW_TOP_ECO_SETUP_MARGIN ?= 10
-# Extra hold margin in ps on shift-mode paths whose ends share no clock tree (from an input
-# port, or between the core and fabric trees): the route moved the fabric tree by 11 to 14 ps
-# at BC after the ECO's estimate (runs 7 and 8), which a path inside one tree does not see
-FLOW_TOP_ECO_CROSS_HOLD_EXTRA ?= 20
+# Extra hold margin in ps on shift-mode paths from input ports, whose delay is referenced to the
+# ideal clock edge: the route moved the fabric tree by about 14 ps at BC after the ECO's
+# estimate (run 7), which a register-to-register path inside that tree does not see
+FLOW_TOP_ECO_PORT_HOLD_EXTRA ?= 16
 # The flow's general hold repair is left out: in shift mode it added 1,873 to 1,956 hold buffers,
 # which cost the functional setup unguarded, and the ECO puts delay cells in front of the
 # failing register pins alone instead (flow/fte_top/eco.tcl)
@@ -111,7 +111,7 @@ flow-top-eco-run:
 	$(FLOW_ORFS_TOP_LATE) run RUN_SCRIPT=flow/fte_top/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_LIB=$(CURDIR)/flow/lib \
 	  FLOW_ECO_ODB=$(FLOW_TOP_RESULTS)/6_final.odb FLOW_ECO_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef \
 	  FLOW_ECO_SDC=constraints/fte_top_shift.sdc FLOW_ECO_HOLD_MARGIN=$(FLOW_TOP_ECO_HOLD_MARGIN) \
-	  FLOW_ECO_CROSS_HOLD_EXTRA=$(FLOW_TOP_ECO_CROSS_HOLD_EXTRA) \
+	  FLOW_ECO_PORT_HOLD_EXTRA=$(FLOW_TOP_ECO_PORT_HOLD_EXTRA) \
 	  FLOW_ECO_GUARD=$(abspath $(FLOW_TOP_ECO_RESULTS))/eco_guard.txt FLOW_ECO_SKIP_HOLD=$(FLOW_TOP_ECO_SKIP_HOLD) \
 	  FLOW_ECO_GUARD_PINS=$(abspath $(FLOW_TOP_ECO_RESULTS))/eco_guard_pins.txt \
 	  FLOW_ECO_SWAPS=$(abspath $(FLOW_TOP_ECO_RESULTS))/eco_swaps.txt \

@@ -188,82 +188,41 @@ set guard_pins [eco_read_names $::env(FLOW_ECO_GUARD_PINS)]
 set guard_nets [eco_read_names $::env(FLOW_ECO_GUARD)]
 puts "eco: [dict size $guard_pins] register input pins and [dict size $guard_nets] nets bind the functional setup"
 
-# Registers and partitions on each clock tree, traced from the clock multiplexer's output
-# through buffers, inverters and clock gates
-proc eco_tree_members {block mux tree members} {
-  upvar $members found
-  set inst [$block findInst $mux]
-  if {$inst eq "NULL"} {
-    error "eco.tcl: no clock multiplexer $mux"
-  }
-  set queue [list [[$inst findITerm Y] getNet]]
-  set seen {}
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set cell [$iterm getInst]
-      set master [$cell getMaster]
-      if {[$master getType] eq "BLOCK" || ([$master isSequential] && ![string match ICG* [$master getName]])} {
-        dict set found [$cell getName] $tree
-        continue
-      }
-      foreach output [$cell getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-}
-set tree_of {}
-eco_tree_members $block u_core_clk_mux/u_clock_select core tree_of
-eco_tree_members $block u_fabric_clk_mux/u_clock_select fabric tree_of
-puts "eco: [dict size $tree_of] registers and partitions placed on the core and fabric trees"
-
-# Endpoints under the larger margin at each corner, from the tool's end-point report
-proc eco_hold_endpoints {limit} {
+# Endpoints under the margin at each corner, from the tool's end-point report. Paths that
+# start at an input port get FLOW_ECO_PORT_HOLD_EXTRA more: the port's delay is referenced to
+# the clock's ideal edge while the register sees the routed tree, so a tree that the route
+# makes later by some ps takes that much from these paths alone (run 7: the fabric tree came
+# out about 14 ps later at BC than the ECO's estimate, and 13 sample input paths that the ECO
+# had left at +8.0 ps missed by 5.7 ps). Paths between registers of one tree keep the margin.
+set port_extra $::env(FLOW_ECO_PORT_HOLD_EXTRA)
+proc eco_hold_endpoints {margin port_extra} {
   set endpoints {}
   foreach corner $::env(CORNERS) {
-    sta::redirect_string_begin
-    report_checks -path_delay min -scene $corner -group_path_count 100000 -endpoint_path_count 1 \
-      -format end -slack_max $limit -digits 3
-    set text [sta::redirect_string_end]
-    foreach line [split $text "\n"] {
-      if {[regexp {^(\S+/\S+) \(\S+\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin required arrival slack]} {
-        dict lappend endpoints $pin $corner
+    foreach {from limit} [list {} $margin [all_inputs] [expr {$margin + $port_extra}]] {
+      set from_arguments [expr {$from eq "" ? {} : [list -from $from]}]
+      sta::redirect_string_begin
+      report_checks -path_delay min -scene $corner -group_path_count 100000 -endpoint_path_count 1 \
+        -format end -slack_max $limit -digits 3 {*}$from_arguments
+      set text [sta::redirect_string_end]
+      foreach line [split $text "\n"] {
+        if {[regexp {^(\S+/\S+) \(\S+\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin required arrival slack]} {
+          set need [expr {$limit - $slack}]
+          if {![dict exists $endpoints $pin $corner] || [dict get $endpoints $pin $corner] < $need} {
+            dict set endpoints $pin $corner $need
+          }
+        }
       }
     }
   }
   return $endpoints
 }
 
-# The margin of one path. A path whose ends share no clock tree, one from an input port or
-# one between the core and fabric trees, gets FLOW_ECO_CROSS_HOLD_EXTRA more: the port's delay
-# is referenced to the ideal clock edge and the two trees part at the scan_clk pin, so the
-# route moving either tree takes that much from these paths alone, while a path inside one
-# tree moves with it. In run 7 the fabric tree came out about 14 ps later at BC than the
-# ECO's estimate, and 13 sample input paths left at +8.0 ps missed by 5.7 ps. The path's pins
-# run from its end back through the launching register to its clock source, so its start is
-# the first register, partition or port on the way back.
-proc eco_path_margin {path margin extra tree_of} {
-  set pins [$path pins]
-  set trees {}
-  foreach pin $pins {
-    if {[string first / [get_full_name $pin]] < 0} {
-      return [expr {$margin + $extra}]
-    }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    set master [$inst getMaster]
-    if {[$master getType] ne "BLOCK" && (![$master isSequential] || [string match ICG* [$master getName]])} continue
-    lappend trees [expr {[dict exists $tree_of [$inst getName]] ? [dict get $tree_of [$inst getName]] : "none"}]
-    if {[llength $trees] == 2} break
-  }
-  if {[llength $trees] < 2 || [lindex $trees 0] ne [lindex $trees 1] || [lindex $trees 0] eq "none"} {
-    return [expr {$margin + $extra}]
+# The margin of one path: larger where it starts at an input port (a name without a hierarchy
+# separator is a top-level port)
+proc eco_path_margin {path margin port_extra} {
+  set start [lindex [$path pins] 0]
+  if {[string first / [get_full_name $start]] < 0} {
+    return [expr {$margin + $port_extra}]
   }
   return $margin
 }
@@ -303,13 +262,12 @@ proc eco_delay_cells {pin stages label} {
   }
   eco_note "$label: $stages delay cells in front of $pin"
 }
-set extra $::env(FLOW_ECO_CROSS_HOLD_EXTRA)
 for {set pass 1} {$pass <= 10} {incr pass} {
-  set endpoints [eco_hold_endpoints [expr {$margin + $extra}]]
+  set endpoints [eco_hold_endpoints $margin $port_extra]
   set left {}
   set before $inserted
   set loads {}
-  dict for {pin corners} $endpoints {
+  dict for {pin needs} $endpoints {
     set slash [string last / $pin]
     set name [string range $pin 0 [expr {$slash - 1}]]
     set inst [$block findInst $name]
@@ -320,35 +278,36 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     if {$inst eq "NULL"} {
       error "eco.tcl: no instance for the endpoint $pin"
     }
-    set at_pin [expr {[[$inst getMaster] isSequential] && ![dict exists $guard_pins [string map {\\ {}} $pin]]}]
+    if {[[$inst getMaster] isSequential] && ![dict exists $guard_pins [string map {\\ {}} $pin]]} {
+      set stages 1
+      dict for {corner need} $needs {
+        set stages [expr {max($stages, int(ceil($need / [dict get $stage_ps $corner])))}]
+      }
+      dict set loads $pin $stages
+      continue
+    }
 
-    # Each path under its margin, at each corner: cells in front of the register pin, or in
-    # front of the path's cell input nearest the end whose net is not guarded
-    set missed 0
-    foreach corner $corners {
+    # Each failing path into a guarded pin, at each corner
+    set found 0
+    foreach corner [dict keys $needs] {
       foreach end [find_timing_paths -to [sta::find_pin $pin] -path_delay min -scene $corner \
           -group_path_count 64 -endpoint_path_count 64 -unique_paths_to_endpoint \
-          -slack_max [expr {$margin + $extra}]] {
+          -slack_max [expr {$margin + $port_extra}]] {
         set path [$end path]
-        set need [expr {[eco_path_margin $path $margin $extra $tree_of] - [$end slack] * 1e12}]
+        set path_margin [eco_path_margin $path $margin $port_extra]
+        set need [expr {$path_margin - [$end slack] * 1e12}]
         if {$need <= 0} continue
+        set load [eco_free_load $path $guard_nets]
+        if {$load eq ""} continue
+        set found 1
+        set load_name [get_full_name $load]
         set stages [expr {max(1, int(ceil($need / [dict get $stage_ps $corner])))}]
-        if {$at_pin} {
-          set load_name $pin
-        } else {
-          set load [eco_free_load $path $guard_nets]
-          if {$load eq ""} {
-            set missed 1
-            continue
-          }
-          set load_name [get_full_name $load]
-        }
         if {![dict exists $loads $load_name] || [dict get $loads $load_name] < $stages} {
           dict set loads $load_name $stages
         }
       }
     }
-    if {$missed} {
+    if {!$found} {
       lappend left $pin
     }
   }
