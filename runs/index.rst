@@ -178,3 +178,23 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - not read
      - 274,005 (die)
      - :doc:`2026-12-23-eco-rounds`
+   * - 2026-12-23 clean-checkout make signoff (8f9e306)
+     - both
+     - sign-off
+     - +37.3 / 0.0
+     - 0
+     - -2.1 FF (partition)
+     - 0
+     - 0
+     - 28,465 / 274,005
+     - :doc:`2026-12-23-release`
+   * - 2026-12-23 ECO drift runs 8 to 10
+     - fte_top
+     - routed ECO
+     - -100.8 to 0.0
+     - \-
+     - -2.9 to +4.2 BC
+     - 0
+     - \-
+     - \-
+     - :doc:`2026-12-23-eco-drift`

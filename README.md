@@ -15,21 +15,27 @@ The picture shows the routed top: eight partitions (purple), the PLL (red, west 
 the band, inside its 10 um ring) and the band logic (blue). `make picture` draws it with
 `doc/figures/layout_picture.py` from `build/flow/results/asap7/fte_top/base/6_final.odb`.
 
-**The partition is signed off; the top is not yet.** `make signoff-stream` gives SIGNOFF
-PASS for `fte_stream` (variant `base-eco`, 28 checks, runs/2026-12-23-eco-rounds.rst). The
-top (`fte_top`, variant `base-eco`: its second layout after the routed-database ECO)
-passes functional setup and hold, clock slew, crossings and equivalence, and misses
-shift-mode hold at FF by 5.7 ps on 13 sample input paths in a sign-off run on that variant whose drc, levels and goals checks had not
-finished when this was written (build/signoff/fte_top, runs/2026-12-23-eco-rounds.rst); 25
-checks had passed, among them LVS, IR (1.78%), rtl, gatesim, coverage and mutants. Release 1.0 has not
-been made: `make signoff` has not yet run from a clean checkout to the end.
-signoff/pending lists every miss with its figure and cause.
+**Neither level is signed off, and release 1.0 has not gone out.** One `make signoff` run
+from a clean checkout of commit 8f9e306 ran to the end in 6 h 13 min
+(runs/2026-12-23-release.rst, rows in runs/signoff.csv). It gave SIGNOFF FAIL for
+`fte_stream` (hold -2.1 ps at FF on 2 correlator paths, port register skew 53.9 ps against
+44.4 ps at SS) and SIGNOFF FAIL for `fte_top` (one scan-chain end that makes a crossing
+without a qualifier, and the partition's verdict under `levels`). The top's own timing passed
+in both modes (setup 0.0 ps at the lock-up latch ends, hold +1.2 ps at FF), and so did its
+DRC, LVS and IR drop (1.79%). The partition that an earlier run signed off had been built on
+a netlist synthesized before the RTL freeze, so that pass does not stand. `signoff run
+--release` was not run. signoff/pending lists every miss with its figure and cause; the flow
+changes for the partition's misses are recorded in runs/2026-12-23-eco-drift.rst and have
+not been routed yet.
 
 RTL freeze is declared at commit 274afe3. From there on an RTL change needs a reason
 from a report, a review finding or a failing test, and CI runs coverage at both levels.
 
 ## Targets and results
 
+The table below gives the figures of the working build (partition variant `base-eco` on a
+netlist synthesized before the RTL freeze, top ECO run 7), which the clean-checkout run
+above supersedes where they differ; runs/2026-12-23-release.rst gives that run's figures.
 Figures are at the slow corner (SS) unless stated. The partition is its second ECO round
 (variant `base-eco`, `make signoff-stream`, SIGNOFF PASS). The top is its ECO result
 (variant `base-eco`, run 7 of runs/2026-12-23-eco-rounds.rst), read from `make
@@ -87,20 +93,24 @@ Figures that rest on the SRAMs' typical-only views or on the PLL abstract are es
 
 ## Open items
 
-- Top shift-mode hold at FF: -5.7 ps on 13 paths from the sample inputs into
-  `u_sample_fifo.sample_data`; the ECO left them at +8.0 ps on its estimates, and its full
-  reroute moved the fabric tree. A second top round on the routed parasitics, as the
-  partition has, is the next step (about an hour).
-- Release 1.0 and the clean-checkout `make signoff` run, estimated at about six hours.
-- The PLL and figure checks, the scan shift simulation of the top and `make handoff` have
-  not run on the ECO variants; flat timing has (PASS).
-- The top's sign-off run on its ECO result had not finished its drc, levels and goals
-  checks at this landing, so its verdict is not recorded; its check lines also name three
-  pending rows with nothing under them, which are now removed.
+- The partition's misses in the clean-checkout run (hold -2.1 ps at FF, port skew 53.9 ps).
+  The ECO now delays early port registers' clock pins and repairs hold with 12 ps (commit
+  620c0a5); a trial of its first round brought every port register within 32.4 ps at SS on
+  its estimates, and its routed run was stopped by the out-of-memory killer.
+- The top's scan chain 12 ends on a sample FIFO memory register, which the crossing check
+  fails; the stitch must keep fabric FIFO memories off chain ends.
+- Top ECO: a margin for paths between the core and fabric trees fixed shift-mode hold on
+  the working build but cost functional setup, because the guard list cannot see the ECO's
+  own cells (runs 9 and 10, runs/2026-12-23-eco-drift.rst); the flow keeps the rule of
+  8f9e306. In that rule the per-path margin of a guarded pin reads the path's end instead
+  of its start, so such a pin's paths from input ports get only the base margin.
+- The PLL and figure checks did not run in the clean-checkout run, since `make checks`
+  stops at the failing flat timing check (hold -2.1 ps at FF, the partition's miss).
 - The top's budgets for the partition (doc/handoff.rst) do not hold in every placement
   for the result and scan outputs' minimum delays.
-- A mutant survives the partition's mutant run (an inverted clock at one correlator clock
-  gate); the run passes its threshold, and no stronger test has been written for it yet.
+- Four drawn mutants survive the partition's mutant run, which passes its thresholds:
+  three rest on properties that `make mutant-proofs` proves, and one changes only a timing
+  that the specification gives as a range (specification, Surviving mutants).
 - `NUM_HYP` stays at 8: six hypotheses gave 53,955 cells against 57,400, both twice the
   plan (specification, Sizing parameter).
 
@@ -108,7 +118,7 @@ Figures that rest on the SRAMs' typical-only views or on the PLL abstract are es
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, Verilator, Icarus Verilog, and
-Python 3 with NumPy.
+Python 3 with NumPy, and SymbiYosys (sby) for the mutant proofs.
 
 The test command, which CI runs: `make ci`. It runs the model self-check, the
 regeneration check of the test cases, `signoff run --only lock,design,bench` at both
