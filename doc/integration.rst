@@ -6,13 +6,13 @@ and the PLL ``fte_pll`` inside it. These notes tell you how to take it into the 
 ports and their behaviour are given in the interface chapter, and its floorplan, clock
 trees, power grids and scan chains as built are described in the specification chapter.
 
-The partition is signed off. ``make signoff-stream`` gives SIGNOFF PASS on its ECO result
-(flow variant ``base-eco``, run record "ECO rounds with pin access recomputed"). The top is
-not signed off yet. Sign-off of its ECO result (run 7 in the same record) has one miss,
-listed in ``signoff/pending``, in shift-mode hold at FF (-5.7 ps on 13 paths from the
-sample inputs). The flow now gives such paths from input ports 16 ps more hold margin, and
-no run of the flow with it has been recorded yet. The last section below sums up the open
-items and what was not checked.
+Neither level is signed off. A ``make signoff`` run from a clean checkout (run record
+"Clean-checkout make signoff") failed the partition on hold (-2.1 ps at FF) and port
+register skew (53.9 ps at SS), and the top on one scan-chain end that makes an unqualified
+crossing and on the partition's verdict. The top's timing, DRC, LVS and IR drop passed in
+that run. ``signoff/pending`` lists each miss. The figures below come from the working
+build's layouts, whose partition was synthesized before the RTL freeze, and can differ from
+the clean build's.
 
 Every figure below names the run record that measured it. Figures that the ECO does not
 change, or that no check has yet measured on its result, come from the top's second layout

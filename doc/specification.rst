@@ -1042,9 +1042,12 @@ database"). Run 7 put in 1,188 delay cells. Runs 5 and 7 below are those of the 
      - A path this near failing can cross zero when the ECO's route moves it, as one
        reduce-tree path did in run 5 (-0.08 ps). Run 7 swapped 34 cells for this margin.
 
-The results, with the run record "ECO rounds with pin access recomputed" for both (run 7
-for the top, whose sign-off run had not finished its ``drc``, ``levels`` and ``goals``
-checks at that record):
+The results of the working build, with the run record "ECO rounds with pin access
+recomputed" for both (run 7 for the top, whose sign-off run had not finished its ``drc``,
+``levels`` and ``goals`` checks at that record), are below. That partition was built on a
+netlist synthesized before the RTL freeze. From a clean checkout (run record "Clean-checkout
+make signoff") the partition fails hold by 2.1 ps at FF and port register skew at 53.9 ps,
+and the top's timing passes in both modes (hold +1.2 ps at FF in shift mode).
 
 .. list-table::
    :header-rows: 1
