@@ -111,7 +111,19 @@ signoff-scan-sim:
 	$(MAKE) --no-print-directory scan-sim-stream scan-sim-top FLOW_VARIANT=$(FLOW_ECO_VARIANT)
 
 signoff-checks:
-	$(MAKE) --no-print-directory checks FLOW_VARIANT=$(FLOW_ECO_VARIANT)
+	$(MAKE) --no-print-directory -k checks FLOW_VARIANT=$(FLOW_ECO_VARIANT)
+
+# The same checks one by one, so that make signoff runs each as soon as its inputs exist
+# (the PLL check reads the top's sign-off voltages) and one failure stops none of the others
+.PHONY: signoff-flat-timing signoff-figures signoff-pll
+signoff-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing FLOW_VARIANT=$(FLOW_ECO_VARIANT)
+
+signoff-figures:
+	$(MAKE) --no-print-directory check-figures FLOW_VARIANT=$(FLOW_ECO_VARIANT)
+
+signoff-pll:
+	$(MAKE) --no-print-directory check-pll FLOW_VARIANT=$(FLOW_ECO_VARIANT)
 
 # Layout picture for the README, from the routed top
 PICTURE_ODB ?= build/flow/results/asap7/fte_top/$(FLOW_VARIANT)/6_final.odb

@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK = build/flow
-FLOW_THREADS = 8
+FLOW_THREADS ?= 8
 FLOW_VARIANT ?= base
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 

@@ -1,20 +1,24 @@
 #!/usr/bin/env bash
-# Full build and sign-off (make signoff), in three phases. The top's base layout needs only the
-# partition's routed views, so it is built while the partition's ECO rounds and sign-off run;
-# the partition's scan simulation runs beside the top's sign-off. Each step's log is
-# build/ci/STEP.log, as for make ci, and the summary names every failed step.
+# Full build and sign-off (make signoff), in four phases. The top's base layout needs only the
+# partition's routed views, so it is built while the partition's ECO rounds run; the
+# partition's sign-off runs beside the top's ECO, and the top's sign-off beside the scan
+# simulation and the flat timing and figure checks. Each lane pins its thread count
+# (FLOW_THREADS for flow steps, JOBS for signoff), so that the lanes of a phase fill the
+# machine's 15 cores without oversubscribing them and every run repeats exactly. Each step's
+# log is build/ci/STEP.log, as for make ci, and the summary names every failed step.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 status=0
 
 lanes() {
-    # Run each argument (a quoted list of steps) as a lane of its own, and wait for all
+    # Run each argument (settings, then a list of steps) as a lane of its own, and wait for all
     local pids=() names=() index=0
     for lane in "$@"; do
         index=$((index + 1))
+        # A lane is "VARIABLE=VALUE ... step step ...": the settings go to the environment
         # shellcheck disable=SC2086
-        tests/run_ci.sh $lane > "build/ci/lane$index.out" 2>&1 &
+        env $lane > "build/ci/lane$index.out" 2>&1 &
         pids+=($!)
         names+=("$lane")
     done
@@ -28,16 +32,21 @@ lanes() {
 }
 
 echo "signoff: phase 1, the partition's base layout and views"
-tests/run_ci.sh flow-stream-final flow-stream-abstract || status=1
+FLOW_THREADS=14 tests/run_ci.sh flow-stream-final flow-stream-abstract || status=1
 
-echo "signoff: phase 2, the partition's ECO and sign-off beside the top's base layout"
-lanes "flow-stream-eco-reroute flow-stream-eco-round2 flow-stream-eco-views signoff-stream" \
-      "flow-top-final"
+echo "signoff: phase 2, the partition's ECO rounds beside the top's base layout"
+lanes "FLOW_THREADS=8 tests/run_ci.sh flow-stream-eco-reroute flow-stream-eco-round2 flow-stream-eco-views" \
+      "FLOW_THREADS=7 tests/run_ci.sh flow-top-final"
 
-echo "signoff: phase 3, the top's ECO and sign-off, scan simulation, checks and hand-off"
-tests/run_ci.sh flow-top-eco-steps || status=1
-lanes "signoff-top" "signoff-scan-sim"
-tests/run_ci.sh signoff-checks handoff || status=1
+echo "signoff: phase 3, the top's ECO beside the partition's sign-off"
+lanes "FLOW_THREADS=12 tests/run_ci.sh flow-top-eco-steps" \
+      "JOBS=3 tests/run_ci.sh signoff-stream"
+
+echo "signoff: phase 4, the top's sign-off beside scan simulation and the flat checks, then hand-off"
+lanes "JOBS=8 tests/run_ci.sh signoff-top signoff-pll" \
+      "tests/run_ci.sh signoff-scan-sim" \
+      "tests/run_ci.sh signoff-flat-timing signoff-figures"
+tests/run_ci.sh handoff || status=1
 
 if [ "$status" -eq 0 ]; then
     echo "signoff: every step passed"

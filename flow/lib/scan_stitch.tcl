@@ -338,6 +338,24 @@ dict for {name flop} $flops {
   dict set unit_domain $name [lindex $flop 1]
 }
 set domains [lsort -unique [dict values $unit_domain]]
+
+# The core clock's domain, where a level has more than one (procedures read the flops
+# through a global, since the flow sources this script inside a procedure)
+set ::scan_flops $flops
+set core_domain ""
+if {[llength $domains] > 1} {
+  set core_domain [lsearch -all -inline -glob $domains *core_clk*]
+  if {[llength $core_domain] != 1} {
+    error "scan_stitch.tcl: no single core clock domain among: [join $domains {; }]"
+  }
+  set core_domain [lindex $core_domain 0]
+}
+proc scan_chain_end_ok {name core_domain} {
+  if {[string match *first_stage* $name] || [string match *memory* $name]} {
+    return 0
+  }
+  return [expr {$core_domain eq "" || [lindex [dict get $::scan_flops $name] 1] eq $core_domain}]
+}
 puts "Scan stitch: $level, $chain_count chains, [dict size $flops] scan flops, [dict size $partner] synchronizer pairs,\
   [llength $segments] partition chains, clock domains: [join $domains {; }]"
 
@@ -421,7 +439,9 @@ for {set rank 0} {$rank < $chain_count} {incr rank} {
   }
 
   # End on the flops nearest the scan output, so that no partition pin drives the port
-  # across the die
+  # across the die. The functional scan_out is timed against the core clock, so the last
+  # flop is a core clock register that is neither a synchronizer's first stage nor a FIFO
+  # memory word (a crossing that only the FIFO's pointers qualify).
   if {[llength [lindex $segment_groups $rank]] > 0} {
     lassign [scan_pin_xy $out_port] out_x out_y
     set best -1
@@ -430,7 +450,7 @@ for {set rank 0} {$rank < $chain_count} {incr rank} {
       lassign [lindex $elements $index] kind item
       if {$kind ne "unit"} continue
       set members [dict get $unit_flops $item]
-      if {[string match *first_stage* [lindex $members end]]} continue
+      if {![scan_chain_end_ok [lindex $members end] $core_domain]} continue
       lassign [[lindex [dict get $flops [lindex $members end]] 0] getLocation] x y
       set distance [expr {abs($x - $out_x) + abs($y - $out_y)}]
       if {$best < 0 || $distance < $best_distance} {
@@ -438,10 +458,11 @@ for {set rank 0} {$rank < $chain_count} {incr rank} {
         set best_distance $distance
       }
     }
-    if {$best >= 0} {
-      set tail [lindex $elements $best]
-      set elements [concat [lreplace $elements $best $best] [list $tail]]
+    if {$best < 0} {
+      error "scan_stitch.tcl: chain $chain of $level has no core clock register to end on"
     }
+    set tail [lindex $elements $best]
+    set elements [concat [lreplace $elements $best $best] [list $tail]]
   }
 
   # Buffer the scan input
@@ -533,9 +554,10 @@ for {set rank 0} {$rank < $chain_count} {incr rank} {
     set previous [list $net $domain $output_clock $is_segment $out_x $out_y]
   }
 
-  # Never end on a synchronizer's first stage
-  if {[lindex $elements end 0] eq "unit" && [string match *first_stage* $last_flop]} {
-    error "scan_stitch.tcl: chain $chain ends on synchronizer stage $last_flop"
+  # Never end on a synchronizer's first stage, a FIFO memory word or another clock's register
+  if {[lindex $elements end 0] eq "unit" && ![scan_chain_end_ok $last_flop $core_domain]} {
+    error "scan_stitch.tcl: chain $chain ends on $last_flop ([lindex [dict get $flops $last_flop] 1]),\
+      a synchronizer's first stage, a FIFO memory word or a register off the core clock"
   }
 
   # Buffer the scan output
