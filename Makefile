@@ -90,9 +90,9 @@ mutant-proofs-selftest:
 # Full build and sign-off: every level from a clean checkout to GDS, the routed-database ECO of
 # each level, the sign-off command at both levels in every mode on the ECO results, the hand-off
 # views and the project's own scripts. The top is built against the partition's routed views and
-# finished against its ECO views. tests/run_signoff.sh runs the steps in three phases, with the
-# top's base layout beside the partition's ECO; every step runs whatever the one before gave,
-# and the summary names the failures.
+# finished against its ECO views. tests/run_signoff.sh runs the steps in four phases of lanes
+# with pinned thread counts; every step runs whatever the one before gave, and the summary
+# names the failures.
 .PHONY: signoff
 signoff:
 	tests/run_signoff.sh
