@@ -3,18 +3,18 @@ fte_stream,bench_offset_cycles,1.002
 fte_stream,bench_one_slot_cycles,382
 fte_stream,bench_report_cycles,5295
 fte_stream,bench_search_cycles,766
-fte_stream,cell_area_um2,10056.6
+fte_stream,cell_area_um2,10072.4
 fte_stream,core_area_um2,27013.1
 fte_stream,die_area_um2,28464.6
 fte_stream,excepted_endpoints,0
 fte_stream,exceptions,4
-fte_stream,hold_slack_ns,-0.002066
+fte_stream,hold_slack_ns,0.001393
 fte_stream,period_ns,0.8889
-fte_stream,power_mw,44.0246
-fte_stream,setup_slack_ns,0.037264
+fte_stream,power_mw,44.1016
+fte_stream,setup_slack_ns,0.028339
 fte_stream,synth_cells,57524
 fte_stream,timed_endpoints,44586
-fte_stream,wire_length_um,361192
+fte_stream,wire_length_um,362165
 fte_top,bench_offset_cycles,1.008
 fte_top,bench_one_slot_cycles,385
 fte_top,bench_report_cycles,5301
