@@ -126,11 +126,14 @@ signoff-pll:
 	$(MAKE) --no-print-directory check-pll FLOW_VARIANT=$(FLOW_ECO_VARIANT)
 
 # Layout picture for the README, from the routed top
+# (the partition's SRAMs are drawn inside each partition, from the partition's own database)
 PICTURE_ODB ?= build/flow/results/asap7/fte_top/$(FLOW_VARIANT)/6_final.odb
 PICTURE_PNG ?= doc/figures/fte_top_routed.png
 .PHONY: picture
 picture:
 	mkdir -p build/picture
+	PICTURE_ODB=$(PICTURE_STREAM_ODB) PICTURE_TXT=build/picture/partition.txt \
+	  openroad -no_init -no_splash -threads 1 -exit doc/figures/dump_layout.tcl
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_TXT=build/picture/layout.txt \
-	  openroad -no_init -no_splash -exit doc/figures/dump_layout.tcl
-	$(PYTHON_EXE) doc/figures/layout_picture.py build/picture/layout.txt $(PICTURE_PNG) 1000
+	  openroad -no_init -no_splash -threads 1 -exit doc/figures/dump_layout.tcl
+	$(PYTHON_EXE) doc/figures/layout_picture.py build/picture/layout.txt $(PICTURE_PNG) 1000 build/picture/partition.txt

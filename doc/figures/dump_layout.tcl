@@ -6,11 +6,11 @@ set micron [$block getDbUnitsPerMicron]
 set out [open $::env(PICTURE_TXT) w]
 
 # write die, core, instances and blockages in microns
-proc box_line {kind name box} {
+proc box_line {kind name box {orient ""}} {
   global micron out
-  puts $out [format "%s %s %.3f %.3f %.3f %.3f" $kind $name \
+  puts $out [string trimright [format "%s %s %.3f %.3f %.3f %.3f %s" $kind $name \
     [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}] \
-    [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]]
+    [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}] $orient]]
 }
 
 box_line die - [$block getDieArea]
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master isBlock]} {
-    box_line macro [$master getName] [$inst getBBox]
+    box_line macro [$master getName] [$inst getBBox] [$inst getOrient]
   } elseif {[$master getType] eq "CORE"} {
     box_line cell - [$inst getBBox]
   }
@@ -30,6 +30,14 @@ foreach inst [$block getInsts] {
 
 foreach blockage [$block getBlockages] {
   box_line blockage - [$blockage getBBox]
+}
+
+# the routing keep-out ring (its obstructions on M1; the other layers repeat them)
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M1"} {
+    box_line ring - $box
+  }
 }
 
 foreach bterm [$block getBTerms] {
