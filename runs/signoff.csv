@@ -22,7 +22,7 @@ fte_top,bench_search_cycles,772
 fte_top,cell_area_um2,5701.74
 fte_top,core_area_um2,269448
 fte_top,die_area_um2,274005
-fte_top,excepted_endpoints,946
+fte_top,excepted_endpoints,942
 fte_top,exceptions,20
 fte_top,hold_slack_ns,0.001217
 fte_top,max_delays_ns,2.8889
