@@ -47,7 +47,7 @@ which the ECO starts from.
        65 um from the west end of the pin edge.
      - ``make check-pll`` on the routed top of variant ``base`` (no cell in the ring or on
        the body, no foreign net in the ring, no signal net over the body), passed, and
-       not yet run on ``base-eco``. Its self-test ``make checks-selftest`` fails it on
+       ``make signoff-pll`` on ``base-eco`` of the run record "Clean-checkout make signoff of 2ff0278, and sign-off of its databases", passed. Its self-test ``make checks-selftest`` fails it on
        doctored copies of that routed database: a wire planted across the body on M4
        (``body-routing``), a foreign wire on M4 and a foreign via in the ring
        (``ring-routing``), while the unmodified database passes (logs in
@@ -106,8 +106,8 @@ which the ECO starts from.
      - ``make scan-sim-top``, which checks that the PLL control pins hold while every
        chain shifts (57,834 samples without a change on the final netlist of variant
        ``base``, run record "Top sign-off of the second layout"), passed, and its
-       self-test ``make scan-selftest-top`` with the clamp bypassed. It has not run on
-       ``base-eco``.
+       self-test ``make scan-selftest-top`` with the clamp bypassed. On ``base-eco``
+       (``make signoff-scan-sim`` of the run record "Clean-checkout make signoff of 2ff0278, and sign-off of its databases"), 57,834 samples without a change, passed.
    * - R9
      - A commanded search in mid-capture read a half-written slot, a long window
        overwrote its own bursts, and a burst during a recompute overwrote its slot.

@@ -6,17 +6,15 @@ and the PLL ``fte_pll`` inside it. These notes tell you how to take it into the 
 ports and their behaviour are given in the interface chapter, and its floorplan, clock
 trees, power grids and scan chains as built are described in the specification chapter.
 
-Neither level is signed off. A ``make signoff`` run from a clean checkout (run record
-"Clean-checkout make signoff") failed the partition on hold (-2.1 ps at FF) and port
-register skew (53.9 ps at SS), and the top on one scan-chain end that makes an unqualified
-crossing and on the partition's verdict. The top's timing, DRC, LVS and IR drop passed in
-that run. ``signoff/pending`` lists each miss. The figures below come from the working
-build's layouts, whose partition was synthesized before the RTL freeze, and can differ from
-the clean build's.
+Both levels give SIGNOFF PASS under ``signoff run --release`` on the databases of one
+clean-checkout ``make signoff`` run (run record "Clean-checkout make signoff of 2ff0278,
+and sign-off of its databases"), and release 1.0 is made from them. That run's own
+sign-off steps did not give the verdict: the partition's failed only on pending rows that
+its results had emptied, and the top's was stopped by the out-of-memory killer. The
+hand-off views come from those databases.
 
-Every figure below names the run record that measured it. Figures that the ECO does not
-change, or that no check has yet measured on its result, come from the top's second layout
-(variant ``base``).
+Every figure below names the run record that measured it. Figures that no check has
+measured on the ECO result come from the top's second layout (variant ``base``).
 
 Outline and pins
 ----------------
@@ -128,25 +126,24 @@ each net as ideal sources.
      - ``VDD_PLL``
      - Run record
    * - ``fte_stream`` (limit 1%)
-     - 0.81%
-     - 0.89%
+     - 0.73%
+     - 0.75%
      -
-     - ECO rounds with pin access recomputed
+     - Clean-checkout make signoff of 2ff0278, and sign-off of its databases
    * - ``fte_top`` (limit 2%)
-     - 1.78%
-     - 1.71%
+     - 1.79%
+     - 1.72%
      - 0.18%
-     - Top sign-off of the second layout
+     - same, top ``--release`` run
    * - PLL pins (limit 2%)
      -
      -
      - 0.36% with the ``VSS`` rise
-     - same, ``make check-pll``
+     - same, ``make signoff-pll``
 
-Both levels are within their shares. The partition's worst point is the trunk buffer of
-its port clock tree. Sign-off of the top's ECO result read the same 1.78% on VDD (run 7 in
-the run record "ECO rounds with pin access recomputed"). All figures are static drops and
-rest on the estimated SRAM and PLL currents.
+Both levels are within their shares. The top's figures count each partition at the 44.1 mW
+of its own sign-off run. All figures are static drops and rest on the estimated SRAM and
+PLL currents.
 
 Clocks
 ------
@@ -437,26 +434,20 @@ Estimated figures
 Open items and what was not checked
 -----------------------------------
 
-- The top's sign-off run on its ECO result (run 7 in the run record "ECO rounds with pin
-  access recomputed") misses shift-mode hold at FF by 5.7 ps on 13 of 13,486 endpoints,
-  the paths from ``smp_data[*]`` into ``u_sample_fifo.sample_data[*]``. The ECO had left
-  them at +8.0 ps on its estimates, and the route then moved the fabric tree by about
-  14 ps. The flow now gives shift-mode hold paths from input ports 16 ps more margin, and
-  no run of the flow with it has been recorded yet. That sign-off run had not finished
-  its ``drc``, ``levels`` and ``goals`` checks, so its verdict is not recorded, and DRC was
-  last read on the second layout.
+- Two margins passed by little in the run record "Clean-checkout make signoff of 2ff0278, and sign-off of its databases": partition hold +1.4 ps
+  at FF (the incremental route after the second ECO round took 10.6 ps of its 12 ps
+  margin) and top shift-mode hold +0.4 ps at FF. Flat timing has no more hold margin
+  than the partition alone (+1.4 ps at FF).
 - The partition budgets that the top's layout gives fall short of the partition's
   committed minimum delays on the result and scan outputs in some placements (see `Port
   budgets`_).
-- ``make check-pll``, ``make check-figures``, ``make scan-sim-top`` and ``make handoff``
-  have not run on the ECO results, and ``make check-floorplan`` reads only the placed
-  database. In the second layout ``pll_clamp`` stood about 410 um east of the PLL ring,
-  against its fence beside the ring (``make check-floorplan`` fails its
-  ``pll-neighbours`` item). The ECO moves it back into the fence, which no check has
-  judged yet.
-- Flat timing across both levels (``make check-flat-timing``) passes on the ECO results,
-  with 0.0 ps of setup at SS at the lock-up latch ends and +3.6 ps of hold at FF (run
-  record "ECO rounds with pin access recomputed"). It times the functional mode only.
+- ``make check-floorplan`` reads only the placed database, where ``pll_clamp`` stood
+  east of its fence in the second layout; the ECO moves it back into the fence, and no check
+  judges its place on the routed result. The PLL keep-out, figure, scan simulation and
+  hand-off steps ran on the ECO results of the run record "Clean-checkout make signoff of 2ff0278, and sign-off of its databases".
+- Flat timing across both levels (``make signoff-flat-timing``) passes on the ECO results,
+  with 0.0 ps of setup at SS at the lock-up latch ends and +1.4 ps of hold at FF (same run
+  record). It times the functional mode only.
 - The IR drop of the two levels was analysed apart, so the sum at one cell was not
   measured. Adding the worst figures of both levels gives 2.59% on ``VDD`` and 2.60% on
   ``VSS``, within the 3% of the rail. Only static drop was analysed, without the package.

@@ -1042,45 +1042,45 @@ database"). Run 7 put in 1,188 delay cells. Runs 5 and 7 below are those of the 
      - A path this near failing can cross zero when the ECO's route moves it, as one
        reduce-tree path did in run 5 (-0.08 ps). Run 7 swapped 34 cells for this margin.
 
-The results of the working build, with the run record "ECO rounds with pin access
-recomputed" for both (run 7 for the top, whose sign-off run had not finished its ``drc``,
-``levels`` and ``goals`` checks at that record), are below. That partition was built on a
-netlist synthesized before the RTL freeze. From a clean checkout (run record "Clean-checkout
-make signoff") the partition fails hold by 2.1 ps at FF and port register skew at 53.9 ps,
-and the top's timing passes in both modes (hold +1.2 ps at FF in shift mode).
+The results below come from the clean-checkout ``make signoff`` run of commit 2ff0278 (run
+record "Clean-checkout make signoff of 2ff0278, and sign-off of its databases"): the
+partition's from that run's own sign-off step, the top's from ``signoff run --release`` on
+that run's databases, since the run's own top sign-off step was stopped by the
+out-of-memory killer.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 34 36
 
    * - Figure
-     - Partition, ``make signoff-stream``
-     - Top, run 7
+     - Partition
+     - Top
    * - Verdict
-     - SIGNOFF PASS
-     - not recorded
+     - SIGNOFF PASS (``--release``; the run's own step failed only on stale pending rows)
+     - SIGNOFF PASS (``--release``)
    * - Setup, functional, SS
-     - +43.6 ps
+     - +28.3 ps
      - 0.0 ps at the lock-up latches' ``D`` pins, where they borrow time
    * - Hold, functional, FF
-     - +8.0 ps
-     - pass (+4.4 ps in the flow's routed timing)
-   * - Hold, shift
-     - +8.0 ps at FF
-     - -5.7 ps at FF on 13 of 13,486 endpoints, SS and TT pass
+     - +1.4 ps
+     - +8.9 ps
+   * - Hold, shift, FF
+     - +1.4 ps
+     - +0.4 ps
+   * - Port register skew, SS
+     - 31.5 ps (limit 44.4)
+     - 9.5 ps ``fabric_clk`` (limit 100), 41.4 ps ``scan_clk`` (limit 250)
    * - Clock pin slew, TT
-     - 39.1 ps
-     - pass
-   * - IR drop, VDD
-     - 0.81%
-     - 1.78%
+     - 41.6 ps
+     - 30.7 ps
+   * - IR drop
+     - 0.75%
+     - 1.79%
 
-The 13 endpoints that miss are the paths from ``smp_data[*]`` into
-``u_sample_fifo.sample_data[*]``, which the ECO had left at +8.0 ps at FF on its estimates
-before the route moved the fabric tree. The extra margin on paths from input ports was
-added to the flow for them, and no run of the flow with it has been recorded yet.
-``make check-flat-timing`` passes on both ECO results, with 0.0 ps of setup at SS (the
-lock-up latch ends) and +3.6 ps of hold at FF (same run record).
+The partition's hold repair estimated +12.0 ps at FF before its incremental route and
+ended at +1.4 ps, so its margin is only just enough. ``make signoff-flat-timing`` passes on
+both results, with 0.0 ps of setup at SS (the lock-up latch ends) and +1.4 ps of hold at
+FF.
 
 Budgets
 ~~~~~~~

@@ -198,3 +198,13 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - \-
      - \-
      - :doc:`2026-12-23-eco-drift`
+   * - 2026-12-24 clean-checkout make signoff (2ff0278) and its sign-off
+     - both
+     - sign-off
+     - +28.3 / 0.0
+     - 0
+     - +1.4 FF (partition), +0.4 FF shift (top)
+     - 0
+     - 0
+     - 28,465 / 274,005
+     - :doc:`2026-12-24-release`
