@@ -40,8 +40,8 @@ Sign-off of the run's databases
 -------------------------------
 
 Commit a5f9732 empties signoff/pending, and 3089821 commits the partition's figures that
-the run's ``signoff-stream --record`` wrote to runs/signoff.csv. Neither changes a file that
-the flow reads, so the databases above are what a build of 3089821 makes. ``signoff run
+the run's ``signoff-stream --record`` wrote to runs/signoff.csv; the only other commit
+between changes a comment in the Makefile. None changes a file that the flow reads, so a build of 3089821 runs the same flow on the same inputs. ``signoff run
 --release`` judged them at 3089821, in a checkout whose build folder links the run's
 ``build/flow``:
 
@@ -50,10 +50,10 @@ the flow reads, so the databases above are what a build of 3089821 makes. ``sign
     PASS  slack 36 of 36, clocks 10 of 10, drc 3 of 3, lvs 7 of 7, ir 2 of 2, record ...
     SIGNOFF PASS fte_stream: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``fte_top``: a first run at 3089821 (``--out build/signoff/fte_top``, ``-j 6``) failed
-``levels`` ("no run of its own has judged this GDS"), because it started before the
-partition's run had written its report and a run reads the build folder as it was at its
-start, and ``record`` (power 19.8 mW without the partitions, and 942 excepted endpoints
+``fte_top``: a first ``--release`` run at 3089821 (``--out build/signoff/fte_top``,
+``-j 6``) failed ``levels`` ("no run of its own has judged this GDS"): it started before
+the partition's run had written its report, and a run copies the build folder when it
+starts (``signoff help project``). It also failed ``record`` (power 19.8 mW without the partitions, and 942 excepted endpoints
 against the 946 recorded). ``signoff run --only exceptions --record`` renewed the excepted
 endpoints (commit 885cca6, 4 min), and the run at 885cca6 (``--out
 build/signoff/fte_top.release``, 50 min at ``-j 12``) passed::
@@ -65,7 +65,7 @@ build/signoff/fte_top.release``, 50 min at ``-j 12``) passed::
 
 ``make signoff-pll`` then read that run's voltage files, and ``make handoff`` ran in the
 same checkout (it started at 3089821 and the checkout moved to 885cca6 before its manifest
-step; the two commits differ only in runs/signoff.csv and documents) with the first top
+step; the two differ in runs/signoff.csv, the picture scripts and documents) with the first top
 run's parasitics, which come from the same database.
 
 Figures

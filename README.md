@@ -25,7 +25,8 @@ step failed only on rows of signoff/pending that its own results had emptied, an
 step was stopped 6 minutes in by the out-of-memory killer, while a second sign-off of the
 top ran beside it. The commits after 2ff0278 empty signoff/pending, write the run's
 figures to runs/signoff.csv and change the layout picture and documents; none changes a
-file that the flow reads, so a build of this commit makes the same databases. A `make
+file that the flow reads, so a build of this commit runs the same flow on the same inputs
+(that it repeats the databases exactly was not checked). A `make
 signoff` run from a clean checkout whose own steps give SIGNOFF PASS at both levels has not
 been made yet. `make handoff` built all 46 views from these databases.
 
