@@ -257,8 +257,18 @@ set total [sta::total_negative_slack_cmd $check]
 if {$worst >= 1e29} {
   stop "no constrained $kind path"
 }
-set failing [llength [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-say [format "worst %s slack %.1f ps, %d failing endpoints" $kind [expr {$worst * 1e12}] $failing]
+# An endpoint fails below zero slack. A lock-up latch end that borrows time reads exactly
+# zero; those are counted apart, as the verdict below rests on the worst slack.
+set failing 0
+set at_zero 0
+foreach end [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  if {[get_property $end slack] < 0} {
+    incr failing
+  } else {
+    incr at_zero
+  }
+}
+say [format "worst %s slack %.1f ps, %d failing endpoints, %d at zero slack" $kind [expr {$worst * 1e12}] $failing $at_zero]
 
 # Set the path format first, and write the paths before any other search frees them
 report_checks -path_delay $check -group_path_count 1 -fields {slew cap fanout} -digits 1 > /dev/null
@@ -273,8 +283,8 @@ foreach end $worst_ends {
 sta::redirect_file_begin $out/flat_${corner}.paths.txt
 sta::report_path_ends $worst_ends
 sta::redirect_file_end
-set summary [format "%s at %s: worst %.1f ps, total negative %.1f ps, %d failing endpoints" \
-  $kind $tag [expr {$worst * 1e12}] [expr {$total * 1e12}] $failing]
+set summary [format "%s at %s: worst %.1f ps, total negative %.1f ps, %d failing endpoints, %d at zero slack" \
+  $kind $tag [expr {$worst * 1e12}] [expr {$total * 1e12}] $failing $at_zero]
 
 # Write the summary and the worst paths
 set handle [open $out/flat_${corner}.summary.txt w]

@@ -96,8 +96,6 @@ estimates.
   own cells (runs 9 and 10, runs/2026-12-23-eco-drift.rst); the flow keeps the rule of
   8f9e306. In that rule the per-path margin of a guarded pin reads the path's end instead
   of its start, so such a pin's paths from input ports get only the base margin.
-- The flat timing check counts endpoints at exactly zero slack as failing (28 lock-up latch
-  ends, which borrow time); its verdict rests on the worst slack.
 - The top's budgets for the partition (doc/handoff.rst) do not hold in every placement
   for the result and scan outputs' minimum delays.
 - Four drawn mutants survive the partition's mutant run, which passes its thresholds:
