@@ -6,12 +6,13 @@ and the PLL ``fte_pll`` inside it. These notes tell you how to take it into the 
 ports and their behaviour are given in the interface chapter, and its floorplan, clock
 trees, power grids and scan chains as built are described in the specification chapter.
 
-Both levels give SIGNOFF PASS under ``signoff run --release`` on the databases of one
-clean-checkout ``make signoff`` run (run record "Clean-checkout make signoff of 2ff0278,
-and sign-off of its databases"), and release 1.0 is made from them. That run's own
-sign-off steps did not give the verdict: the partition's failed only on pending rows that
-its results had emptied, and the top's was stopped by the out-of-memory killer. The
-hand-off views come from those databases.
+Both levels give SIGNOFF PASS in the own sign-off steps of a clean-checkout ``make
+signoff`` run of commit 89009fc (run record "Clean-checkout make signoff of 89009fc:
+SIGNOFF PASS at both levels in the run's own steps"), and every project check of that run
+passes. Its databases are equal to those of the run of 2ff0278 (run record "Clean-checkout
+make signoff of 2ff0278, and sign-off of its databases"), on which ``signoff run
+--release`` gave SIGNOFF PASS at both levels; release 1.0 is made from them, and so are
+the hand-off views.
 
 Every figure below names the run record that measured it. Figures that no check has
 measured on the ECO result come from the top's second layout (variant ``base``).

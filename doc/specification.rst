@@ -1042,11 +1042,11 @@ database"). Run 7 put in 1,188 delay cells. Runs 5 and 7 below are those of the 
      - A path this near failing can cross zero when the ECO's route moves it, as one
        reduce-tree path did in run 5 (-0.08 ps). Run 7 swapped 34 cells for this margin.
 
-The results below come from the clean-checkout ``make signoff`` run of commit 2ff0278 (run
-record "Clean-checkout make signoff of 2ff0278, and sign-off of its databases"): the
-partition's from that run's own sign-off step, the top's from ``signoff run --release`` on
-that run's databases, since the run's own top sign-off step was stopped by the
-out-of-memory killer.
+The results below come from the own sign-off steps of the clean-checkout ``make signoff``
+run of commit 89009fc (run record "Clean-checkout make signoff of 89009fc: SIGNOFF PASS at
+both levels in the run's own steps"). Its databases are equal to those of the run of
+2ff0278, on which ``signoff run --release`` gave the same figures (run record
+"Clean-checkout make signoff of 2ff0278, and sign-off of its databases").
 
 .. list-table::
    :header-rows: 1
@@ -1056,8 +1056,8 @@ out-of-memory killer.
      - Partition
      - Top
    * - Verdict
-     - SIGNOFF PASS (``--release``; the run's own step failed only on stale pending rows)
-     - SIGNOFF PASS (``--release``)
+     - SIGNOFF PASS (the run's own step; ``--release`` on the equal databases of 2ff0278)
+     - SIGNOFF PASS (the run's own step; ``--release`` on the equal databases of 2ff0278)
    * - Setup, functional, SS
      - +28.3 ps
      - 0.0 ps at the lock-up latches' ``D`` pins, where they borrow time

@@ -208,3 +208,13 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - 0
      - 28,465 / 274,005
      - :doc:`2026-12-24-release`
+   * - 2026-12-24 clean-checkout make signoff (89009fc), own steps pass
+     - both
+     - sign-off
+     - +28.3 / 0.0
+     - 0
+     - +1.4 FF (partition), +0.4 FF shift (top)
+     - 0
+     - 0
+     - 28,465 / 274,005
+     - :doc:`2026-12-24-confirm`

@@ -17,30 +17,28 @@ band inside its 10 um keep-out ring (yellow), and the band logic (blue). `make p
 draws it with `doc/figures/layout_picture.py` from the routed top and partition databases
 of variant `base-eco` (here those of the clean-checkout run below).
 
-**Release 1.0: both levels give SIGNOFF PASS under `signoff run --release`**, on the
-databases of one clean-checkout `make signoff` run of commit 2ff0278
-(runs/2026-12-24-release.rst): `fte_stream` judged at commit 3089821 and `fte_top` at
-commit 885cca6. The run's own sign-off steps did not give that verdict. Its partition
-step failed only on rows of signoff/pending that its own results had emptied, and its top
-step was stopped 6 minutes in by the out-of-memory killer, while a second sign-off of the
-top ran beside it. The commits after 2ff0278 empty signoff/pending, write the run's
-figures to runs/signoff.csv and change the layout picture and documents; none changes a
-file that the flow reads, so a build of this commit runs the same flow on the same inputs
-(that it repeats the databases exactly was not checked). A `make
-signoff` run from a clean checkout whose own steps give SIGNOFF PASS at both levels has not
-been made yet. `make handoff` built all 46 views from these databases.
+**Signed off: a clean-checkout `make signoff` run of commit 89009fc gave SIGNOFF PASS
+for `fte_stream` and for `fte_top` in its own sign-off steps, and every other step of the
+run passed** (runs/2026-12-24-confirm.rst, 4 h 49 min). Its databases are the same as
+those of the run of 2ff0278 (runs/2026-12-24-release.rst): equal netlists and DEF by MD5
+at every stage, and GDS equal record by record but for header dates.
+
+**Release 1.0** is made from those databases. `signoff run --release` gave SIGNOFF PASS
+on them as built by the run of 2ff0278, `fte_stream` judged at commit 3089821 and
+`fte_top` at commit 885cca6; it was not run again on the databases of 89009fc. `make
+handoff` built all 46 views in both runs.
 
 RTL freeze is declared at commit 274afe3. From there on an RTL change needs a reason
 from a report, a review finding or a failing test, and CI runs coverage at both levels.
 
 ## Targets and results
 
-Every figure below comes from the clean-checkout `make signoff` run of commit 2ff0278
-(runs/2026-12-24-release.rst): the partition's from that run's `signoff-stream`, the top's
-from `signoff run --release` on that run's databases (see the status above), and the
-design figures from the run's `signoff-flat-timing`, `signoff-figures`, `signoff-scan-sim`
-steps and `make signoff-pll` on its databases. Figures are at the slow corner (SS) unless
-stated. Figures that rest on the SRAMs' typical-only views or on the PLL abstract are
+Every figure below comes from the clean-checkout `make signoff` run of commit 89009fc
+(runs/2026-12-24-confirm.rst): the sign-off figures from its `signoff-stream` and
+`signoff-top` steps, and the design figures from its `signoff-flat-timing`,
+`signoff-figures`, `signoff-scan-sim` and `signoff-pll` steps. The run of 2ff0278 and the
+`--release` runs on its databases gave the same figures (runs/2026-12-24-release.rst).
+Figures are at the slow corner (SS) unless stated. Figures that rest on the SRAMs' typical-only views or on the PLL abstract are
 estimates.
 
 | Target | Specification | Measured | Run |
@@ -54,16 +52,16 @@ estimates.
 | Partition IR drop | at most 1% | 0.75% | `signoff-stream` |
 | Partition slew | Liberty and SDC limits | 0 pins over (worst 0.314 ns against 0.32) | `signoff-stream` |
 | Partition DRC, LVS, power | clean | 0, pass, 44.1 mW | `signoff-stream` |
-| Top outline | at most 274,100 um2 | 609.876 x 449.28 um, 274,005 um2, 87.1% with the macros | top `--release` |
-| Top setup slack, func | 0 or better | 0.0 SS and TT (lock-up latch ends, which borrow time), +54.3 FF | top `--release` |
-| Top hold slack, func | 0 or better | +15.6 SS, +16.0 TT, +8.9 FF | top `--release` |
-| Top slack, shift | 0 or better | setup +1,812 ps SS; hold +15.6 SS, +8.1 TT, +0.4 FF | top `--release` |
-| Top clock pin slew | 60 ps at TT | 30.7 ps | top `--release` |
-| Top port register skew | 100 ps (`fabric_clk`), 250 ps (`scan_clk`) | 9.5 ps and 41.4 ps at SS | top `--release` |
-| Top IR drop | at most 2% | 1.79% VDD, with each partition at its own run's 44.1 mW | top `--release` |
-| Top DRC, LVS | clean | 0, pass | top `--release` |
-| Top power, workload | none stated | 372.6 mW (the top 19.8 mW and each partition at its own run's 44.1 mW) | top `--release` |
-| PLL keep-out and supply | ring clear, drop within 2% | pass: 0 cells in the ring, 0 foreign nets across it, supply 2.55 mV (0.36%) | `make signoff-pll` |
+| Top outline | at most 274,100 um2 | 609.876 x 449.28 um, 274,005 um2, 87.1% with the macros | `signoff-top` |
+| Top setup slack, func | 0 or better | 0.0 SS and TT (lock-up latch ends, which borrow time), +54.3 FF | `signoff-top` |
+| Top hold slack, func | 0 or better | +15.6 SS, +16.0 TT, +8.9 FF | `signoff-top` |
+| Top slack, shift | 0 or better | setup +1,812 ps SS; hold +15.6 SS, +8.1 TT, +0.4 FF | `signoff-top` |
+| Top clock pin slew | 60 ps at TT | 30.7 ps | `signoff-top` |
+| Top port register skew | 100 ps (`fabric_clk`), 250 ps (`scan_clk`) | 9.5 ps and 41.4 ps at SS | `signoff-top` |
+| Top IR drop | at most 2% | 1.79% VDD, with each partition at its own run's 44.1 mW | `signoff-top` |
+| Top DRC, LVS | clean | 0, pass | `signoff-top` |
+| Top power, workload | none stated | 372.6 mW (the top 19.8 mW and each partition at its own run's 44.1 mW) | `signoff-top` |
+| PLL keep-out and supply | ring clear, drop within 2% | pass: 0 cells in the ring, 0 foreign nets across it, supply 2.55 mV (0.36%) | `signoff-pll` |
 | Flat timing, both levels | 0 or better | setup 0.0 ps SS (28 lock-up latch ends at 0.0, borrowing), hold +1.4 ps FF, every loaded driver annotated | `signoff-flat-timing` |
 | SLVT share | at most 28% | 5.4% partition, 5.8% top, 5.4% design | `signoff-figures` |
 | Readout latency | at most 8 cycles | 7 cycles in every partition | `signoff-figures` |
@@ -73,6 +71,11 @@ estimates.
 
 ## Closed in this round
 
+- One `make signoff` run from a clean checkout gives SIGNOFF PASS at both levels in its
+  own steps, and every project check in it passes (runs/2026-12-24-confirm.rst). It
+  rebuilt the databases of the run before exactly.
+- The flat timing check counts an endpoint as failing only below zero slack, and lists
+  the lock-up latch ends at exactly zero apart.
 - Partition port register skew (53.9 ps at SS in the run before): the ECO's first round
   puts a delay cell in front of the clock pin of every port register that lies more than
   the skew target (the limit less 12 ps) early, in up to four passes. Sign-off reads
@@ -122,7 +125,8 @@ top's ECO into `base-eco`), `signoff run` at each level on the ECO results, the 
 own scripts (scan shift simulation, flat timing, PLL keep-out and supply, design figures)
 and `make handoff`. The top's base layout is built while the partition's ECO and sign-off
 run. It runs in four phases of lanes with pinned thread counts, takes about four and a
-half hours on 15 cores with 47 GB of memory (4 h 23 min in runs/2026-12-24-release.rst),
+half hours on 15 cores with 47 GB of memory (4 h 23 min in runs/2026-12-24-release.rst, 4 h 49 min in
+runs/2026-12-24-confirm.rst),
 and runs outside CI. Start no other sign-off or route beside it: a second top sign-off
 beside its own took the memory that this one needed.
 
