@@ -78,6 +78,27 @@ fourstate:
 fourstate-selftest:
 	tests/fourstate/selftest.sh
 
+# The same four-state check on the final netlists of both levels (Icarus, two simulations side
+# by side; 25 minutes in runs/2026-12-24-fourstate-netlist.rst)
+.PHONY: fourstate-netlist fourstate-netlist-selftest signoff-fourstate
+fourstate-netlist:
+	FOURSTATE_NETLIST=$(FLOW_VARIANT) tests/fourstate/run.sh
+
+# It fails on a top netlist whose rpt_valid flop loads an unknown value, and on a missing database
+fourstate-netlist-selftest:
+	FOURSTATE_NETLIST=$(FLOW_VARIANT) tests/fourstate/selftest.sh
+
+# The same on the final netlists with every state element known at time 0, once from
+# random values and once from their inverses: a report word that is right here and unknown
+# in fourstate-netlist shows pessimism of the four-state gate models, not a power-up dependence
+.PHONY: fourstate-netlist-known
+fourstate-netlist-known:
+	FOURSTATE_NETLIST=$(FLOW_VARIANT) FOURSTATE_INIT=random tests/fourstate/run.sh; first=$$?; \
+	  FOURSTATE_NETLIST=$(FLOW_VARIANT) FOURSTATE_INIT=random-inverted tests/fourstate/run.sh && test $$first -eq 0
+
+signoff-fourstate:
+	$(MAKE) --no-print-directory -k fourstate-netlist fourstate-netlist-known FLOW_VARIANT=$(FLOW_ECO_VARIANT)
+
 # Proofs behind the partition's surviving mutants (sby, one thread)
 .PHONY: mutant-proofs mutant-proofs-selftest
 mutant-proofs:

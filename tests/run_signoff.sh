@@ -2,7 +2,7 @@
 # Full build and sign-off (make signoff), in four phases. The top's base layout needs only the
 # partition's routed views, so it is built while the partition's ECO rounds run; the
 # partition's sign-off runs beside the top's ECO, and the top's sign-off beside the scan
-# simulation and the flat timing and figure checks. Each lane pins its thread count
+# simulation, the flat timing and figure checks and the four-state check of the final netlists. Each lane pins its thread count
 # (FLOW_THREADS for flow steps, JOBS for signoff), so that the lanes of a phase fill the
 # machine's 15 cores without oversubscribing them and every run repeats exactly. Each step's
 # log is build/ci/STEP.log, as for make ci, and the summary names every failed step.
@@ -44,7 +44,7 @@ lanes "FLOW_THREADS=12 tests/run_ci.sh flow-top-eco-steps" \
 
 echo "signoff: phase 4, the top's sign-off beside scan simulation and the flat checks, then hand-off"
 lanes "JOBS=8 tests/run_ci.sh signoff-top signoff-pll" \
-      "tests/run_ci.sh signoff-scan-sim" \
+      "tests/run_ci.sh signoff-scan-sim signoff-fourstate" \
       "tests/run_ci.sh signoff-flat-timing signoff-figures"
 tests/run_ci.sh handoff || status=1
 

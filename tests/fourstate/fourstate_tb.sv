@@ -69,7 +69,30 @@ module fourstate_tb;
   wire pin_lock = dut.u_pll.lock;
 
   // fabric side of the report FIFO, which must stay empty while the core is in reset
+`ifdef FOURSTATE_NETLIST
+  // The final netlist keeps no net of the FIFO's read_valid. It is read from the
+  // FIFO's read-side clear (the top's core_in_reset_fabric) and its write and read
+  // Gray pointers, at the inputs of their synchronizers: outside the clear, the
+  // pointers differ while the FIFO holds a word or one is in flight, which is also
+  // when read_valid rises, two fabric cycles later.
+  wire [3:0] report_write_gray = {
+    dut.\u_report_backend.u_report_fifo.pointer_sync[3].u_write_pointer_sync.d ,
+    dut.\u_report_backend.u_report_fifo.pointer_sync[2].u_write_pointer_sync.d ,
+    dut.\u_report_backend.u_report_fifo.pointer_sync[1].u_write_pointer_sync.d ,
+    dut.\u_report_backend.u_report_fifo.pointer_sync[0].u_write_pointer_sync.d };
+  wire [3:0] report_read_gray = {
+    dut.\u_report_backend.u_report_fifo.pointer_sync[3].u_read_pointer_sync.d ,
+    dut.\u_report_backend.u_report_fifo.pointer_sync[2].u_read_pointer_sync.d ,
+    dut.\u_report_backend.u_report_fifo.pointer_sync[1].u_read_pointer_sync.d ,
+    dut.\u_report_backend.u_report_fifo.pointer_sync[0].u_read_pointer_sync.d };
+  wire report_fifo_valid = !dut.core_in_reset_fabric && (report_write_gray != report_read_gray);
+`elsif FOURSTATE_FIFO_POINTERS
+  // the netlist's reading on the RTL, to show that both readings agree
+  wire report_fifo_valid = !dut.core_in_reset_fabric && (dut.u_report_backend.u_report_fifo.write_gray
+                                                       != dut.u_report_backend.u_report_fifo.read_gray);
+`else
   wire report_fifo_valid = dut.u_report_backend.report_fifo_valid;
+`endif
 
   // case data
   string case_dir;
@@ -641,7 +664,7 @@ module fourstate_tb;
       rpt_ready = 1'b0;
       send_packet(search_packet(4'h0));
       waited = 0;
-      while (!(rpt_valid === 1'b1 && dut.u_report_backend.report_fifo_valid === 1'b1)) begin
+      while (!(rpt_valid === 1'b1 && report_fifo_valid === 1'b1)) begin
         @(negedge fabric_clk);
         waited = waited + 1;
         if (waited == 1000) begin
