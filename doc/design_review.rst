@@ -12,7 +12,11 @@ Bench runs are named by their plusarg (``+test=NAME`` of ``tb/fte_top_tb.sv``), 
 every one passed on RTL and on the synthesized and final netlists in the sign-off runs of
 both levels' ECO results, flow variant ``base-eco`` (``make signoff-stream``, and run 7
 of the top, run record "ECO rounds with pin access recomputed"). The four-state run is
-``make fourstate`` (``tests/fourstate/run.sh``), which CI runs with its self-test. Each
+``make fourstate`` (``tests/fourstate/run.sh``), which CI runs with its self-test. On the
+final netlists of the run of 89009fc (``make fourstate-netlist``, run record "Four-state
+check on the final netlists") every four-state check named below passed but
+``r10_sram_two_captures``, which failed on unknown frequency fields from four-state gate
+pessimism and passed in the runs that start every state element from a known value. Each
 figure after a test name names the variant or run that gave it. The floorplan check
 figures come from ``make check-floorplan`` on the placed databases of variant ``base``,
 which the ECO starts from.

@@ -458,3 +458,9 @@ Open items and what was not checked
   outline and pins, and its ECO and sign-off read the views of the partition's ECO result.
 - The ASAP7 kit has no antenna rules, so antennas were not checked, and neither was
   electromigration.
+- In four-state simulation of the final netlists (run record "Four-state check on the
+  final netlists") no control output is unknown after reset, but the frequency field of
+  the test's frequency report words is unknown, from gate pessimism on the
+  frequency estimator's unreset data registers. Started from known states, the netlists
+  give every report word right. A chip-level gate simulation with unknown power-up state
+  will show the same unknown bits unless it starts the flip-flops from known values.

@@ -49,8 +49,31 @@ Every database of this run was compared with the same file of the run of 2ff0278
   from folder names and the simulation time.
 
 So the ``--release`` verdicts recorded for release 1.0 were made on databases that this
-run's own steps rebuild and sign off. ``signoff run --release`` was not run again on this
-run's databases.
+run's own steps rebuild and sign off.
+
+``signoff run --release`` on this run's databases
+-------------------------------------------------
+
+Afterwards ``signoff run --release`` judged this run's databases at both levels, in a
+clean checkout of commit 6945220 (which adds this record, the run's figures in
+runs/signoff.csv and documents to 89009fc) whose build folder links this run's
+``build/flow``, one level after the other with nothing else running, at ``-j 12``:
+
+``fte_stream`` (``--out build/signoff/fte_stream``, 13 min 38 s, 10.3 GB peak)::
+
+    PASS  slack 36 of 36, clocks 10 of 10, drc 3 of 3, lvs 7 of 7, ir 2 of 2, goals 1 of 1, record 18 of 18 ...
+    figures: ... power_mw=44.102 period_ns=0.8889 setup_slack_ns=0.028339 hold_slack_ns=0.001393 ...
+    SIGNOFF PASS fte_stream: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``fte_top`` (``--out build/signoff/fte_top``, started after the partition's run had
+written its report, 44 min 54 s, 13.0 GB peak)::
+
+    PASS  slack 39 of 39, lvs 7 of 7, ir 3 of 3, drc 3 of 3, levels 1 of 1, goals 2 of 2, record 19 of 19 ...
+    figures: ... power_mw=372.58 period_ns=2 setup_slack_ns=0 hold_slack_ns=0.00042 excepted_endpoints=942 ...
+    SIGNOFF PASS fte_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+No check failed in either run. Release 1.0 therefore stands on this run's databases as
+judged by ``--release`` too.
 
 Figures
 -------
@@ -114,5 +137,5 @@ Weaknesses
 
 - The margins are unchanged: partition hold +1.4 ps at FF, top shift-mode hold +0.4 ps at
   FF. A run that changed any input of the flow could lose them.
-- ``signoff run --release`` was not repeated on this run's databases; the comparison above
-  rests on file checksums and report contents.
+- The four-state check ran on the RTL only in this run; ``make signoff`` gained its run on
+  the final netlists afterwards (record "Four-state check on the final netlists").

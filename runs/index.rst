@@ -218,3 +218,13 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - 0
      - 28,465 / 274,005
      - :doc:`2026-12-24-confirm`
+   * - 2026-12-24 four-state check on the final netlists (89009fc databases)
+     - both
+     - netlist simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`2026-12-24-fourstate-netlist`

@@ -24,16 +24,24 @@ those of the run of 2ff0278 (runs/2026-12-24-release.rst): equal netlists and DE
 at every stage, and GDS equal record by record but for header dates.
 
 **Release 1.0** is made from those databases. `signoff run --release` gave SIGNOFF PASS
-on them as built by the run of 2ff0278, `fte_stream` judged at commit 3089821 and
-`fte_top` at commit 885cca6; it was not run again on the databases of 89009fc. `make
-handoff` built all 46 views in both runs.
+at both levels on the databases of the run of 89009fc, judged at commit 6945220
+(`fte_stream` 29 passed, `fte_top` 30 passed; runs/2026-12-24-confirm.rst), and before
+that on the equal databases of the run of 2ff0278 (`fte_stream` at commit 3089821,
+`fte_top` at 885cca6). `make handoff` built all 46 views in both runs.
+
+**Open: the four-state check on the final netlists fails one of its 17 checks**
+(runs/2026-12-24-fourstate-netlist.rst, on the databases of the run of 89009fc; added to
+`make signoff` after that run). No control output is ever unknown, but the frequency field
+of both frequency report words in `r10_sram_two_captures` is unknown: four-state gate
+pessimism on the frequency estimator's unreset product register. Started from known
+random states, and from their inverses, the same netlists pass all 17 checks.
 
 RTL freeze is declared at commit 274afe3. From there on an RTL change needs a reason
 from a report, a review finding or a failing test, and CI runs coverage at both levels.
 
 ## Targets and results
 
-Every figure below comes from the clean-checkout `make signoff` run of commit 89009fc
+Every figure below but the four-state row comes from the clean-checkout `make signoff` run of commit 89009fc
 (runs/2026-12-24-confirm.rst): the sign-off figures from its `signoff-stream` and
 `signoff-top` steps, and the design figures from its `signoff-flat-timing`,
 `signoff-figures`, `signoff-scan-sim` and `signoff-pll` steps. The run of 2ff0278 and the
@@ -68,12 +76,15 @@ estimates.
 | Coverage | 90% of lines and branches | 100% of lines and branches at the partition; pass at the top | sign-off `coverage`, both levels |
 | Mutants | 26 of 30, 14 of 20 in control | 93% and 90% at the partition; pass at the top | sign-off `mutants`, both levels |
 | Scan shift through every chain | every chain | 4 partition chains and 16 top chains (5,766 to 5,767 cells) | `signoff-scan-sim` |
+| Four-state run, final netlists | no control output unknown after reset | every control output known; 16 of 17 checks pass, `r10_sram_two_captures` fails on unknown frequency fields (see Open items); 17 of 17 from known random states and from their inverses | `make fourstate-netlist`, `make fourstate-netlist-known` on the 89009fc databases (runs/2026-12-24-fourstate-netlist.rst) |
 
 ## Closed in this round
 
 - One `make signoff` run from a clean checkout gives SIGNOFF PASS at both levels in its
-  own steps, and every project check in it passes (runs/2026-12-24-confirm.rst). It
-  rebuilt the databases of the run before exactly.
+  own steps, and every project check in it passes (runs/2026-12-24-confirm.rst); the
+  four-state check on the final netlists was not yet one of its steps. It rebuilt the
+  databases of the run before exactly, and `signoff run --release` passed on them at both
+  levels.
 - The flat timing check counts an endpoint as failing only below zero slack, and lists
   the lock-up latch ends at exactly zero apart.
 - Partition port register skew (53.9 ps at SS in the run before): the ECO's first round
@@ -91,6 +102,14 @@ estimates.
 
 ## Open items
 
+- The four-state check on the final netlists fails `r10_sram_two_captures`: the frequency
+  fields of both frequency words are unknown in four-state gate simulation, because the
+  load of the frequency estimator's product register reconverges on its own unreset bits
+  and on the unreset factor register. The same netlists started from known states give
+  every word right, and three trial syntheses moved the unknown values to other data
+  registers of the estimator and the interpolator (runs/2026-12-24-fourstate-netlist.rst).
+  The fix would reset those data registers in the RTL and needs a full `make signoff` run;
+  until then `make signoff` reports its `signoff-fourstate` step as failed.
 - Margins that passed by little: partition hold +1.4 ps at FF (the incremental route after
   the second ECO round took 10.6 ps of the 12 ps margin), and top shift-mode hold +0.4 ps
   at FF.
@@ -122,8 +141,8 @@ floorplan check's self-test and `signoff run --early` at both levels.
 `make signoff` (tests/run_signoff.sh) rebuilds both levels to GDS, runs the ECO stages
 (the partition's full reroute into `base-eco1` and its second round into `base-eco`, the
 top's ECO into `base-eco`), `signoff run` at each level on the ECO results, the project's
-own scripts (scan shift simulation, flat timing, PLL keep-out and supply, design figures)
-and `make handoff`. The top's base layout is built while the partition's ECO and sign-off
+own scripts (scan shift simulation, the four-state check on the final netlists, flat
+timing, PLL keep-out and supply, design figures) and `make handoff`. The top's base layout is built while the partition's ECO and sign-off
 run. It runs in four phases of lanes with pinned thread counts, takes about four and a
 half hours on 15 cores with 47 GB of memory (4 h 23 min in runs/2026-12-24-release.rst, 4 h 49 min in
 runs/2026-12-24-confirm.rst),
@@ -133,6 +152,8 @@ beside its own took the memory that this one needed.
 Other targets: `make flow-stream-final`, `make handoff-stream`, `make flow-top-place`,
 `make flow-top-route`, `make flow-top-final`, `make handoff-top`, `make check-floorplan`,
 `make scan-selftest`, `make checks-selftest`, `make fourstate-selftest`, `make
+fourstate-netlist`, `make fourstate-netlist-known` and `make fourstate-netlist-selftest`
+(the four-state check on the final netlists of FLOW_VARIANT, about 25 minutes each), `make
 mutant-proofs` and `make mutant-proofs-selftest` (the proofs behind the surviving mutants), `make cases`,
 `make picture`, `make picture-stream`, `make flow-stream-eco-reroute`, `make
 flow-stream-eco-round2` and `make flow-top-eco-steps` (the ECO stages), `make handoff` and `make handoff-selftest`, and `make
