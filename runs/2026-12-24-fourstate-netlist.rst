@@ -70,9 +70,19 @@ final partition netlist; none committed) gave:
 - ``hertz_factor``, ``hertz_term``, ``hertz_sum`` and ``hertz_carry`` reset: the frequency and
   angle of word 1 unknown (the CORDIC registers, also loaded before use).
 
-So resetting the registers that one netlist shows is not enough; a change would have to
-reset the data registers of the frequency estimator and the timing interpolator that
-reach a report word, and would need a full ``make signoff`` run. It was not made.
+So resetting the registers that one netlist shows is not enough. A fourth trial reset
+every data register of both units with their module reset: in the frequency estimator the
+segment parts, the Booth multiplier registers (multiplicands, multiplier, digits,
+partial and low products), the sum carries and high products, and every CORDIC and
+scaling register (``above``, ``shift``, ``zero``, ``x``, ``y``, ``z``, the operands,
+subtract and carry flags, ``negating``, ``z_step``, ``iteration`` and the four ``hertz_``
+registers); in the timing interpolator ``partial``, ``difference``, ``denominator``,
+``remainder``, ``quotient``, ``negative`` and ``edge_offset``. Its synthesized top (cell area
+4,542.1 um2 against 4,471.0 um2, the same 6,345 flip-flops) with the final partition
+netlist passed all 17 checks with every state element unknown at time 0 (1,407 s), and
+the RTL four-state run passed all 15 on that RTL. That trial was synthesized only, without
+scan, placement or routing. Making it the design is an RTL change that needs a full
+``make signoff`` run; it was not made, and the committed RTL is unchanged.
 
 Result with every state element known at time 0
 -----------------------------------------------

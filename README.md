@@ -108,8 +108,10 @@ estimates.
   and on the unreset factor register. The same netlists started from known states give
   every word right, and three trial syntheses moved the unknown values to other data
   registers of the estimator and the interpolator (runs/2026-12-24-fourstate-netlist.rst).
-  The fix would reset those data registers in the RTL and needs a full `make signoff` run;
-  until then `make signoff` reports its `signoff-fourstate` step as failed.
+  A trial synthesis of the top with every data register of both units reset passed all
+  17 checks (same record; synthesized only). Making it the design is an RTL change that
+  needs a full `make signoff` run; until then `make signoff` reports its
+  `signoff-fourstate` step as failed.
 - Margins that passed by little: partition hold +1.4 ps at FF (the incremental route after
   the second ECO round took 10.6 ps of the 12 ps margin), and top shift-mode hold +0.4 ps
   at FF.
