@@ -80,7 +80,9 @@ registers); in the timing interpolator ``partial``, ``difference``, ``denominato
 ``remainder``, ``quotient``, ``negative`` and ``edge_offset``. Its synthesized top (cell area
 4,542.1 um2 against 4,471.0 um2, the same 6,345 flip-flops) with the final partition
 netlist passed all 17 checks with every state element unknown at time 0 (1,407 s), and
-the RTL four-state run passed all 15 on that RTL. That trial was synthesized only, without
+the RTL four-state run passed all 15 on that RTL; ``make bench``, ``make coverage`` and
+``make mutants`` also passed on it (``signoff run --only`` bench 17 of 17, coverage 8 of 8
+at the top, mutants 2 of 2). That trial was synthesized only, without
 scan, placement or routing. Making it the design is an RTL change that needs a full
 ``make signoff`` run; it was not made, and the committed RTL is unchanged.
 
