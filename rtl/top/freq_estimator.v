@@ -1,4 +1,9 @@
 // Phase slope accumulation and CORDIC angle
+//
+// Every register, data registers included, takes the module reset. With the data
+// registers left unreset, the final netlist simulated from an unknown start gave unknown
+// frequency fields (gate-level four-state pessimism where a register's load reconverges
+// on its own unknown bits); see the record "Four-state check on the final netlists".
 
 module freq_estimator #(
   parameter NUM_HYP = 8
@@ -38,7 +43,9 @@ module freq_estimator #(
   integer part;
 
   always @(posedge clk) begin
-    if (pair_done) begin
+    if (reset) begin
+      parts <= {16*14{1'b0}};
+    end else if (pair_done) begin
       parts <= {28'd0, parts[16*14-1:28]};
     end else begin
       for (part = 0; part < 16; part = part + 1) begin
@@ -122,7 +129,19 @@ module freq_estimator #(
   wire signed [16:0] step_im = partial_im + addend_im + carry_im;
 
   always @(posedge clk) begin
-    if (load_step) begin
+    if (reset) begin
+      multiplicand_re <= 14'sd0;
+      multiplicand_im <= 14'sd0;
+      multiplier <= 14'd0;
+      digit_one <= 1'b0;
+      digit_two <= 1'b0;
+      digit_negative <= 1'b0;
+      negate_im <= 1'b0;
+      partial_re <= 16'sd0;
+      partial_im <= 16'sd0;
+      low_re <= 14'd0;
+      low_im <= 14'd0;
+    end else if (load_step) begin
       multiplicand_re <= phase ? next_im : next_re;
       multiplicand_im <= phase ? next_re : next_im;
       multiplier <= first_multiplier;
@@ -180,6 +199,10 @@ module freq_estimator #(
       sum_im_low <= 18'd0;
       sum_re_high <= 18'sd0;
       sum_im_high <= 18'sd0;
+      carry_re_low <= 1'b0;
+      carry_im_low <= 1'b0;
+      product_re_high <= 12'sd0;
+      product_im_high <= 12'sd0;
     end else if (product_ready) begin
       sum_re_low <= lower_re[17:0];
       sum_im_low <= lower_im[17:0];
@@ -319,6 +342,25 @@ module freq_estimator #(
       done <= 1'b0;
       angle <= 16'd0;
       frequency <= 20'd0;
+      above <= 15'd0;
+      shift <= 4'd0;
+      zero <= 1'b0;
+      x <= 26'sd0;
+      y <= 26'sd0;
+      z <= 16'd0;
+      x_operand <= 26'd0;
+      y_operand <= 26'd0;
+      subtract_x <= 1'b0;
+      subtract_y <= 1'b0;
+      carry_x <= 1'b0;
+      carry_y <= 1'b0;
+      negating <= 1'b0;
+      z_step <= 16'd0;
+      iteration <= 4'd0;
+      hertz_factor <= 14'd0;
+      hertz_term <= 30'd0;
+      hertz_sum <= 30'd0;
+      hertz_carry <= 1'b0;
     end else begin
       done <= 1'b0;
       case (state)

@@ -1,4 +1,7 @@
 // Parabolic interpolation of the peak offset
+//
+// Every register, data registers included, takes the module reset, as in the frequency
+// estimator, so that the final netlist started from unknown values gives known results.
 
 module timing_interp (
   input  wire        clk,
@@ -40,6 +43,13 @@ module timing_interp (
       done <= 1'b0;
       fraction <= 9'd0;
       step <= 4'd0;
+      partial <= 21'd0;
+      difference <= 21'd0;
+      denominator <= 21'd0;
+      remainder <= 21'd0;
+      quotient <= 7'd0;
+      negative <= 1'b0;
+      edge_offset <= 1'b0;
     end else begin
       done <= 1'b0;
       case (state)
