@@ -124,6 +124,43 @@ proc eco_touched_nets {snapshot} {
   return [dict keys $touched]
 }
 
+# Buffers and inverters of the kit from small to large, for upsizing a driver in place
+set eco_drive_steps {
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+set eco_keep_nets {}
+
+# Upsize the buffer or inverter that drives a pin over the slew limit, one size at a time,
+# until the pin's slew is within the limit or the largest size is reached
+proc eco_upsize_slow_driver {name pin driver limit} {
+  set inst [$driver getInst]
+  set start [[$inst getMaster] getName]
+  if {![regexp {^([A-Za-z]+x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $start -> size flavour]} {
+    puts "eco: slew at $name left: its net binds the functional setup and its driver $start is no buffer"
+    return
+  }
+  set steps {}
+  foreach family $::eco_drive_steps {
+    if {[lsearch -exact $family $size] >= 0} {
+      set steps [lrange $family [expr {[lsearch -exact $family $size] + 1}] end]
+    }
+  }
+  foreach next $steps {
+    if {[[ord::get_db] findMaster $next$flavour] eq "NULL"} continue
+    replace_cell [$inst getName] $next$flavour
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} break
+  }
+  set now [[$inst getMaster] getName]
+  if {$now eq $start} {
+    puts "eco: slew at $name left: its net binds the functional setup and $start has no larger size"
+    return
+  }
+  eco_note [format "driver %s of %s upsized %s -> %s for the slew at %s (%.1f ps, at most %.1f)" \
+    [$inst getName] [[$driver getNet] getName] $start $now $name $slew $limit]
+}
+
 # A load pin over the slew limit on its extracted wire gets a buffer halfway along the wire.
 # repair_design judges a wire by its estimate, and left a 50 um detour of 29 fF at 0.334 ns
 # against 0.32 at SS on a register input.
@@ -135,7 +172,7 @@ proc eco_split_slow_wires {} {
   set micron [$block getDbUnitsPerMicron]
   set done {}
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    if {![regexp {^(\S+/\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit]} continue
     if {[dict exists $done $name]} continue
     dict set done $name 1
     set pin [sta::find_pin $name]
@@ -149,8 +186,15 @@ proc eco_split_slow_wires {} {
         set driver $other
       }
     }
-    if {$driver eq "" || [$net isDoNotTouch]} {
-      puts "eco: slew at $name left: no driver cell or a kept net"
+    if {$driver eq "" || [dict exists $::eco_keep_nets [$net getName]]} {
+      puts "eco: slew at $name left: no driver cell or a net left as routed"
+      continue
+    }
+    if {[$net isDoNotTouch]} {
+      # A net that binds the functional setup takes no buffer: its driver is upsized instead,
+      # which shortens the path too (the top's one miss in the run of 666510d, 0.321 ns
+      # against 0.32 at SS behind a BUFx5, cleared at BUFx6f in a probe on that database)
+      eco_upsize_slow_driver $name $pin $driver $limit
       continue
     }
     lassign [$iterm getAvgXY] found load_x load_y
@@ -187,6 +231,7 @@ proc eco_repair {hold_margin slew_margin cap_margin} {
     }
     set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
     $net setDoNotTouch 1
+    dict set ::eco_keep_nets [$net getName] 1
 
     # Keep new cells 3 um away from the pin's cell as well
     set reach [expr {3 * [$block getDbUnitsPerMicron]}]
