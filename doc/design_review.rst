@@ -13,10 +13,13 @@ every one passed on RTL and on the synthesized and final netlists in the sign-of
 both levels' ECO results, flow variant ``base-eco`` (``make signoff-stream``, and run 7
 of the top, run record "ECO rounds with pin access recomputed"). The four-state run is
 ``make fourstate`` (``tests/fourstate/run.sh``), which CI runs with its self-test. On the
-final netlists of the run of 89009fc (``make fourstate-netlist``, run record "Four-state
-check on the final netlists") every four-state check named below passed but
-``r10_sram_two_captures``, which failed on unknown frequency fields from four-state gate
-pessimism and passed in the runs that start every state element from a known value. Each
+final netlists of the clean-checkout run of 666510d (``make signoff``'s
+``signoff-fourstate`` step, run record "Clean-checkout make signoff of 666510d") every
+four-state check named below passed, with every state element unknown at time 0 and from
+known random states. On those of the run of 89009fc (release 1.0, run record "Four-state
+check on the final netlists") ``r10_sram_two_captures`` had failed on unknown frequency
+fields from four-state gate pessimism on the estimator's unreset data registers, which
+666510d now resets. Each
 figure after a test name names the variant or run that gave it. The floorplan check
 figures come from ``make check-floorplan`` on the placed databases of variant ``base``,
 which the ECO starts from.

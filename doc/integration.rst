@@ -437,8 +437,8 @@ Open items and what was not checked
 
 - Two margins passed by little in the run record "Clean-checkout make signoff of 2ff0278, and sign-off of its databases": partition hold +1.4 ps
   at FF (the incremental route after the second ECO round took 10.6 ps of its 12 ps
-  margin) and top shift-mode hold +0.4 ps at FF. Flat timing has no more hold margin
-  than the partition alone (+1.4 ps at FF).
+  margin) and top shift-mode hold +0.4 ps at FF (+2.9 ps in the run of 666510d). Flat
+  timing has no more hold margin than the partition alone (+1.4 ps at FF).
 - The partition budgets that the top's layout gives fall short of the partition's
   committed minimum delays on the result and scan outputs in some placements (see `Port
   budgets`_).
@@ -458,9 +458,12 @@ Open items and what was not checked
   outline and pins, and its ECO and sign-off read the views of the partition's ECO result.
 - The ASAP7 kit has no antenna rules, so antennas were not checked, and neither was
   electromigration.
-- In four-state simulation of the final netlists (run record "Four-state check on the
-  final netlists") no control output is unknown after reset, but the frequency field of
-  the test's frequency report words is unknown, from gate pessimism on the
-  frequency estimator's unreset data registers. Started from known states, the netlists
-  give every report word right. A chip-level gate simulation with unknown power-up state
-  will show the same unknown bits unless it starts the flip-flops from known values.
+- In four-state simulation of release 1.0's final netlists (run record "Four-state check
+  on the final netlists") no control output is unknown after reset, but the frequency field
+  of the test's frequency report words is unknown, from gate pessimism on the frequency
+  estimator's unreset data registers; a chip-level gate simulation of release 1.0 with
+  unknown power-up state shows the same unknown bits unless it starts the flip-flops from
+  known values. From commit 666510d every data register of the estimator and the timing
+  interpolator is reset, and the final netlists of its clean-checkout run pass every
+  four-state check from an unknown start (run record "Clean-checkout make signoff of
+  666510d"); that run's top is not signed off (one pin over the slew limit).

@@ -32,7 +32,8 @@ of partitions.
    * - Hypotheses
      - ``NUM_HYP`` = 8, spaced 120 kHz
    * - Size
-     - 57,400 cells per partition and 33,208 in the top as synthesized (planned 27,000
+     - 57,400 cells per partition and 33,839 in the top as synthesized (33,208 before the
+       estimator's data registers took the reset at commit 666510d; planned 27,000
        and 16,000), 40 SRAMs
    * - Partition die
      - 148.068 x 192.24 um with five SRAMs (planned about 125 x 162 um)
@@ -1047,6 +1048,13 @@ run of commit 89009fc (run record "Clean-checkout make signoff of 89009fc: SIGNO
 both levels in the run's own steps"). Its databases are equal to those of the run of
 2ff0278, on which ``signoff run --release`` gave the same figures (run record
 "Clean-checkout make signoff of 2ff0278, and sign-off of its databases").
+
+These are release 1.0's results. The clean-checkout run of commit 666510d, which resets
+the frequency estimator's and timing interpolator's data registers (run record
+"Clean-checkout make signoff of 666510d"), rebuilt the same partition and gave SIGNOFF
+PASS for it, and SIGNOFF FAIL for the top on one pin over the slew limit at SS (0.3209
+against 0.32 ns); its top figures otherwise pass, with hold in shift mode at FF +2.9 ps and
+functional hold at FF +10.0 ps.
 
 .. list-table::
    :header-rows: 1

@@ -228,3 +228,13 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - \-
      - \-
      - :doc:`2026-12-24-fourstate-netlist`
+   * - 2026-12-24 clean-checkout make signoff (666510d, data registers reset): partition PASS, top FAIL on one slew pin; four-state 17 of 17
+     - both
+     - sign-off
+     - +28.3 / 0.0
+     - 0
+     - +1.4 FF (partition), +2.9 FF shift (top)
+     - 0
+     - 0
+     - 28,465 / 274,005
+     - :doc:`2026-12-24-reset-signoff`

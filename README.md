@@ -15,37 +15,38 @@ The picture shows the routed top: eight partitions (purple) with their SRAMs dra
 (`fakeram_256x128` green, `fakeram_256x64` orange), the PLL (red) at the west end of the
 band inside its 10 um keep-out ring (yellow), and the band logic (blue). `make picture`
 draws it with `doc/figures/layout_picture.py` from the routed top and partition databases
-of variant `base-eco` (here those of the clean-checkout run below).
+of variant `base-eco` (here those of the clean-checkout run of 89009fc, release 1.0).
 
-**Signed off: a clean-checkout `make signoff` run of commit 89009fc gave SIGNOFF PASS
-for `fte_stream` and for `fte_top` in its own sign-off steps, and every other step of the
-run passed** (runs/2026-12-24-confirm.rst, 4 h 49 min). Its databases are the same as
-those of the run of 2ff0278 (runs/2026-12-24-release.rst): equal netlists and DEF by MD5
-at every stage, and GDS equal record by record but for header dates.
+**Current state (commit 666510d and later): the partition is signed off, the top misses
+by one pin.** A clean-checkout `make signoff` run of 666510d, which resets every data
+register of the frequency estimator and the timing interpolator, gave SIGNOFF PASS for
+`fte_stream` (28 passed) and SIGNOFF FAIL for `fte_top` (28 passed, `electrical` failed:
+one band register input at 0.3209 ns of slew against 0.32 ns at SS), and every other step
+passed, the four-state check on the final netlists with 17 of 17 (runs/2026-12-24-reset-signoff.rst).
+signoff/pending lists the slew miss. The ECO now upsizes the driver of such a net (commit
+a369e8d); a probe on that run's database cleared the pin, but the flow has not run it yet.
 
-**Release 1.0** is made from those databases. `signoff run --release` gave SIGNOFF PASS
-at both levels on the databases of the run of 89009fc, judged at commit 6945220
-(`fte_stream` 29 passed, `fte_top` 30 passed; runs/2026-12-24-confirm.rst), and before
-that on the equal databases of the run of 2ff0278 (`fte_stream` at commit 3089821,
-`fte_top` at 885cca6). `make handoff` built all 46 views in both runs.
-
-**Open: the four-state check on the final netlists fails one of its 17 checks**
-(runs/2026-12-24-fourstate-netlist.rst, on the databases of the run of 89009fc; added to
-`make signoff` after that run). No control output is ever unknown, but the frequency field
-of both frequency report words in `r10_sram_two_captures` is unknown: four-state gate
-pessimism on the frequency estimator's unreset product register. Started from known
-random states, and from their inverses, the same netlists pass all 17 checks.
+**Release 1.0** is the last signed-off design: a clean-checkout `make signoff` run of
+commit 89009fc gave SIGNOFF PASS at both levels in its own steps and every other step of
+that run passed (runs/2026-12-24-confirm.rst, 4 h 49 min), and `signoff run --release`
+gave SIGNOFF PASS at both levels on its databases, judged at commit 6945220 (`fte_stream`
+29 passed, `fte_top` 30 passed), and before that on the equal databases of the run of
+2ff0278 (runs/2026-12-24-release.rst). `make handoff` built all 46 views. Its RTL keeps
+the estimator's data registers unreset, so its final netlists fail one four-state check
+(runs/2026-12-24-fourstate-netlist.rst: unknown frequency fields from gate pessimism in
+`r10_sram_two_captures`; every control output known).
 
 RTL freeze is declared at commit 274afe3. From there on an RTL change needs a reason
 from a report, a review finding or a failing test, and CI runs coverage at both levels.
 
 ## Targets and results
 
-Every figure below but the four-state row comes from the clean-checkout `make signoff` run of commit 89009fc
-(runs/2026-12-24-confirm.rst): the sign-off figures from its `signoff-stream` and
+Every figure below comes from the clean-checkout `make signoff` run of commit 666510d
+(runs/2026-12-24-reset-signoff.rst): the sign-off figures from its `signoff-stream` and
 `signoff-top` steps, and the design figures from its `signoff-flat-timing`,
-`signoff-figures`, `signoff-scan-sim` and `signoff-pll` steps. The run of 2ff0278 and the
-`--release` runs on its databases gave the same figures (runs/2026-12-24-release.rst).
+`signoff-figures`, `signoff-scan-sim`, `signoff-pll` and `signoff-fourstate` steps. Its
+partition databases equal those of release 1.0 (runs/2026-12-24-confirm.rst), so the
+partition's figures are release 1.0's too; the top's differ (the record lists both).
 Figures are at the slow corner (SS) unless stated. Figures that rest on the SRAMs' typical-only views or on the PLL abstract are
 estimates.
 
@@ -61,59 +62,51 @@ estimates.
 | Partition slew | Liberty and SDC limits | 0 pins over (worst 0.314 ns against 0.32) | `signoff-stream` |
 | Partition DRC, LVS, power | clean | 0, pass, 44.1 mW | `signoff-stream` |
 | Top outline | at most 274,100 um2 | 609.876 x 449.28 um, 274,005 um2, 87.1% with the macros | `signoff-top` |
-| Top setup slack, func | 0 or better | 0.0 SS and TT (lock-up latch ends, which borrow time), +54.3 FF | `signoff-top` |
-| Top hold slack, func | 0 or better | +15.6 SS, +16.0 TT, +8.9 FF | `signoff-top` |
-| Top slack, shift | 0 or better | setup +1,812 ps SS; hold +15.6 SS, +8.1 TT, +0.4 FF | `signoff-top` |
-| Top clock pin slew | 60 ps at TT | 30.7 ps | `signoff-top` |
-| Top port register skew | 100 ps (`fabric_clk`), 250 ps (`scan_clk`) | 9.5 ps and 41.4 ps at SS | `signoff-top` |
+| Top setup slack, func | 0 or better | 0.0 SS and TT (lock-up latch ends, which borrow time), +83.4 FF | `signoff-top` |
+| Top hold slack, func | 0 or better | +22.6 SS, +17.3 TT, +10.0 FF | `signoff-top` |
+| Top slack, shift | 0 or better | setup +1,861 ps SS; hold +19.3 SS, +13.6 TT, +2.9 FF | `signoff-top` |
+| Top slew | Liberty and SDC limits | **miss**: 1 pin over at SS, 0.3209 ns against 0.32 (`u_band_pipe.outbound[0].acc_rd_offset_column[3]` D); 0.3054 TT, 0.2972 FF | `signoff-top` |
+| Top clock pin slew | 60 ps at TT | 32.1 ps | `signoff-top` |
+| Top port register skew | 100 ps (`fabric_clk`), 250 ps (`scan_clk`) | 7.8 ps and 41.3 ps at SS | `signoff-top` |
 | Top IR drop | at most 2% | 1.79% VDD, with each partition at its own run's 44.1 mW | `signoff-top` |
 | Top DRC, LVS | clean | 0, pass | `signoff-top` |
 | Top power, workload | none stated | 372.6 mW (the top 19.8 mW and each partition at its own run's 44.1 mW) | `signoff-top` |
 | PLL keep-out and supply | ring clear, drop within 2% | pass: 0 cells in the ring, 0 foreign nets across it, supply 2.55 mV (0.36%) | `signoff-pll` |
-| Flat timing, both levels | 0 or better | setup 0.0 ps SS (28 lock-up latch ends at 0.0, borrowing), hold +1.4 ps FF, every loaded driver annotated | `signoff-flat-timing` |
-| SLVT share | at most 28% | 5.4% partition, 5.8% top, 5.4% design | `signoff-figures` |
+| Flat timing, both levels | 0 or better | setup 0.0 ps SS (27 lock-up latch ends at 0.0, borrowing), hold +1.4 ps FF, every loaded driver annotated | `signoff-flat-timing` |
+| SLVT share | at most 28% | 5.4% partition, 6.3% top, 5.4% design | `signoff-figures` |
 | Readout latency | at most 8 cycles | 7 cycles in every partition | `signoff-figures` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at the partition; pass at the top | sign-off `coverage`, both levels |
 | Mutants | 26 of 30, 14 of 20 in control | 93% and 90% at the partition; pass at the top | sign-off `mutants`, both levels |
 | Scan shift through every chain | every chain | 4 partition chains and 16 top chains (5,766 to 5,767 cells) | `signoff-scan-sim` |
-| Four-state run, final netlists | no control output unknown after reset | every control output known; 16 of 17 checks pass, `r10_sram_two_captures` fails on unknown frequency fields (see Open items); 17 of 17 from known random states and from their inverses | `make fourstate-netlist`, `make fourstate-netlist-known` on the 89009fc databases (runs/2026-12-24-fourstate-netlist.rst) |
+| Four-state run, final netlists | no control output unknown after reset | 17 of 17 checks pass with every state element unknown at time 0, and 17 of 17 from known random states (release 1.0's netlists: 16 of 17, runs/2026-12-24-fourstate-netlist.rst) | `signoff-fourstate` |
 
 ## Closed in this round
 
-- One `make signoff` run from a clean checkout gives SIGNOFF PASS at both levels in its
-  own steps, and every project check in it passes (runs/2026-12-24-confirm.rst); the
-  four-state check on the final netlists was not yet one of its steps. It rebuilt the
-  databases of the run before exactly, and `signoff run --release` passed on them at both
-  levels.
-- The flat timing check counts an endpoint as failing only below zero slack, and lists
-  the lock-up latch ends at exactly zero apart.
-- Partition port register skew (53.9 ps at SS in the run before): the ECO's first round
-  puts a delay cell in front of the clock pin of every port register that lies more than
-  the skew target (the limit less 12 ps) early, in up to four passes. Sign-off reads
-  31.5 ps at SS.
-- Partition hold at FF (-2.1 ps in the run before): the second round repairs hold with
-  12 ps of margin; sign-off reads +1.4 ps.
-- Top scan chain ends: the stitch ends every top chain on a core clock register that is
-  neither a synchronizer's first stage nor a FIFO memory word, and stops if a chain has
-  none; `crossings` passes.
-- `make signoff` runs in four phases of lanes with pinned thread counts (4 h 23 min, from
-  6 h 13 min), and the flat timing, figure and PLL checks run one by one.
-- The layout picture shows the partitions' SRAMs and the PLL's keep-out ring.
+- The four-state check on the final netlists passes: every data register of the frequency
+  estimator and the timing interpolator now takes the module reset (commit 666510d), and
+  the final netlists of the clean-checkout run of 666510d pass all 17 checks with every
+  state element unknown at time 0 (release 1.0's netlists failed `r10_sram_two_captures`
+  on unknown frequency fields). The top's cell area grew from 5,716 to 5,758 um2.
+- That run rebuilt the partition's databases of release 1.0 exactly (MD5 of every
+  `6_final.v` and `6_final.def`), and the top's shift-mode hold at FF grew from +0.4 to
+  +2.9 ps.
+- Earlier in this round: one `make signoff` run from a clean checkout of 89009fc gave
+  SIGNOFF PASS at both levels (release 1.0, runs/2026-12-24-confirm.rst); the flat timing
+  check counts an endpoint as failing only below zero slack; the partition's port
+  register skew (31.5 ps at SS) and hold at FF pass through the ECO's two rounds; the top's
+  scan chains end on core clock registers; `make signoff` runs in four phases of lanes.
 
 ## Open items
 
-- The four-state check on the final netlists fails `r10_sram_two_captures`: the frequency
-  fields of both frequency words are unknown in four-state gate simulation, because the
-  load of the frequency estimator's product register reconverges on its own unreset bits
-  and on the unreset factor register. The same netlists started from known states give
-  every word right, and three trial syntheses moved the unknown values to other data
-  registers of the estimator and the interpolator (runs/2026-12-24-fourstate-netlist.rst).
-  A trial synthesis of the top with every data register of both units reset passed all
-  17 checks (same record; synthesized only). Making it the design is an RTL change that
-  needs a full `make signoff` run; until then `make signoff` reports its
-  `signoff-fourstate` step as failed.
+- The top misses the slew limit at one pin in the run of 666510d: the D input of
+  `u_band_pipe.outbound[0].acc_rd_offset_column[3]` at 0.3209 ns against 0.32 ns at SS
+  (signoff/pending). Its net binds the functional setup, so the ECO kept it from buffering
+  and left the slew. The ECO now upsizes such a net's driver (commit a369e8d); a probe on
+  that run's final database took the pin to 0.313 ns and its path's setup slack from 122.9
+  to 134.7 ps, but the ECO step, the top's sign-off and a clean-checkout `make signoff`
+  have not run with it yet (runs/2026-12-24-reset-signoff.rst).
 - Margins that passed by little: partition hold +1.4 ps at FF (the incremental route after
-  the second ECO round took 10.6 ps of the 12 ps margin), and top shift-mode hold +0.4 ps
+  the second ECO round took 10.6 ps of the 12 ps margin), and top shift-mode hold +2.9 ps
   at FF.
 - Top ECO: a margin for paths between the core and fabric trees fixed shift-mode hold on
   the working build but cost functional setup, because the guard list cannot see the ECO's
@@ -147,7 +140,7 @@ own scripts (scan shift simulation, the four-state check on the final netlists, 
 timing, PLL keep-out and supply, design figures) and `make handoff`. The top's base layout is built while the partition's ECO and sign-off
 run. It runs in four phases of lanes with pinned thread counts, takes about four and a
 half hours on 15 cores with 47 GB of memory (4 h 23 min in runs/2026-12-24-release.rst, 4 h 49 min in
-runs/2026-12-24-confirm.rst),
+runs/2026-12-24-confirm.rst, 5 h 35 min in runs/2026-12-24-reset-signoff.rst with a CI run beside its first phase),
 and runs outside CI. Start no other sign-off or route beside it: a second top sign-off
 beside its own took the memory that this one needed.
 
