@@ -65,7 +65,7 @@ ci-early-top:
 	$(SIGNOFF) run signoff/fte_top.toml -D variant=ci -D stream_variant=ci --early $(CI_FLOW)/fte_top/ci/1_synth.v -j $(JOBS) --out build/signoff/fte_top.early
 
 # CI: every step runs, and the summary says which failed
-CI_STEPS ?= model-check cases-check bench bench-stream coverage mutants mutants-stream mutant-proofs mutant-proofs-selftest fourstate fourstate-selftest ci-flow ci-floorplan-selftest ci-early-stream ci-early-top
+CI_STEPS ?= model-check cases-check bench bench-stream coverage mutants mutants-stream mutant-proofs mutant-proofs-selftest fourstate fourstate-selftest resets resets-selftest ci-flow ci-floorplan-selftest ci-early-stream ci-early-top
 ci:
 	tests/run_ci.sh $(CI_STEPS)
 
@@ -77,6 +77,15 @@ fourstate:
 # The four-state check fails on two faulty copies of the RTL
 fourstate-selftest:
 	tests/fourstate/selftest.sh
+
+# Crossing FIFO and PLL register enables against resets asserted between clock edges (Icarus)
+.PHONY: resets resets-selftest
+resets:
+	tests/resets/run.sh
+
+# The reset check fails on faulty copies of the RTL and on a missing file
+resets-selftest:
+	tests/resets/selftest.sh
 
 # The same four-state check on the final netlists of both levels (Icarus, two simulations side
 # by side; 25 minutes in runs/2026-12-24-fourstate-netlist.rst)

@@ -101,7 +101,8 @@ module fte_top_tb;
     fabric_cycle <= fabric_cycle + 1;
   end
 
-  // reference clock with one period stretched or held on request
+  // reference clock with one period stretched or held on request, or stopped low
+  reg ref_stopped = 1'b0;
   real ref_extra_ns = 0.0;
   integer ref_extra_parity = -1;
   reg ref_extra_request = 1'b0;
@@ -132,6 +133,7 @@ module fte_top_tb;
       #(REF_PERIOD / 2.0);
       ref_clk = 1'b0;
       #(REF_PERIOD / 2.0 + ref_added);
+      while (ref_stopped) #(REF_PERIOD);
     end
   end
 
@@ -813,17 +815,43 @@ module fte_top_tb;
       check_status(word, "status after test mode", 0, 1, -1, 1, DIVIDER, 0, 0, 0);
       wait_lock("after test mode");
 
-      // a power-on pulse between two fabric edges resets the PLL control registers
-      #(fabric_period / 8.0);
+      // A core reset of 20 cycles ends 10 ps after a fabric reset of 10 cycles begins,
+      // both pins low across one rising fabric edge. This is no power-on, so the PLL
+      // keeps running with its divider.
+      #(fabric_period / 4.0);
+      core_rst_n = 1'b0;
+      cycles(20);
+      #(fabric_period / 2.0 - 0.005);
+      fabric_rst_n = 1'b0;
+      #(0.010);
+      core_rst_n = 1'b1;
+      @(negedge fabric_clk);
+      repeat (10) begin
+        if (cmd_ready !== 1'b0) error("cmd_ready is not 0 during a fabric reset");
+        if (rpt_valid !== 1'b0) error("rpt_valid is not 0 during a fabric reset");
+        @(negedge fabric_clk);
+      end
+      #(fabric_period / 4.0);
+      fabric_rst_n = 1'b1;
+      @(negedge fabric_clk);
+      request_status(word);
+      check_status(word, "status after a core reset that ended as a fabric reset began", 1, -1, 0, 1, DIVIDER, 0, 0, 0);
+      wait_lock("after a core reset that ended as a fabric reset began");
+      note("core reset overlapping a fabric reset by 10 ps: PLL kept running");
+
+      // both pins low together for four fabric cycles is a power-on
+      #(fabric_period / 4.0);
       fabric_rst_n = 1'b0;
       core_rst_n = 1'b0;
+      cycles(4);
       #(fabric_period / 4.0);
       fabric_rst_n = 1'b1;
       core_rst_n = 1'b1;
       @(negedge fabric_clk);
       cycles(4);
       request_status(word);
-      check_status(word, "status after a short power-on pulse", 0, 1, 1, 0, 0, 0, 0, 0);
+      check_status(word, "status after a power-on of four fabric cycles", 0, 1, 1, 0, 0, 0, 0, 0);
+      note("power-on of four fabric cycles: PLL control registers reset");
       start_pll();
       final_checks();
     end
@@ -1060,6 +1088,141 @@ module fte_top_tb;
     end
   endtask
 
+  // Poll the status until the given fabric cycle while the PLL is out of lock,
+  // with pll_reset and pll_enable as given (-1: any).
+  task automatic poll_unlocked(input integer last_cycle, input integer pll_reset, input integer pll_enable, input string what);
+    reg [63:0] word;
+    integer errors_before;
+    begin
+      errors_before = errors;
+      while (fabric_cycle < last_cycle && errors == errors_before) begin
+        request_status(word);
+        check_status(word, what, 0, 1, pll_reset, pll_enable, DIVIDER, 0, 20, 0);
+      end
+    end
+  endtask
+
+  // Stop the reference until after a PLL_CTRL write that comes the given number of
+  // cycles after the first restart pulse. Variant 0 writes the settings the PLL
+  // already has, variant 1 disables the PLL for 300 cycles and variant 2 holds it
+  // in reset by command for 100 cycles. The restart goes on through the write, so
+  // the next pulse comes 4,096 cycles after the first and lock returns after it.
+  task automatic outage_with_pll_command(input integer variant, input integer delay, input integer words_before);
+    reg [63:0] word;
+    string what;
+    integer polls;
+    integer first_pulse;
+    integer pulse_end;
+    integer last_write;
+    integer resumed;
+    integer second_pulse;
+    integer second_end;
+    begin
+      case (variant)
+        0: what = "the same PLL_CTRL";
+        1: what = "the PLL disabled";
+        default: what = "the PLL held in reset by command";
+      endcase
+      note($sformatf("outage with %s %0d cycles after the first restart pulse", what, delay));
+
+      // stop the reference and wait for the first restart pulse
+      ref_stopped = 1'b1;
+      first_pulse = -1;
+      polls = 0;
+      while (first_pulse < 0) begin
+        request_status(word);
+        polls = polls + 1;
+        if (word[57]) first_pulse = fabric_cycle;
+        if (polls == 40) begin
+          error($sformatf("outage with %s: no restart pulse after the reference stopped, last %s", what, describe(word)));
+          finish_run();
+        end
+      end
+      check_status(word, "first restart pulse", 0, -1, 1, 1, DIVIDER, 0, 20, -1);
+
+      // the pulse ends after 16 cycles, and none follows before the write
+      pulse_end = -1;
+      while (pulse_end < 0) begin
+        request_status(word);
+        if (!word[57]) pulse_end = fabric_cycle;
+        if (fabric_cycle - first_pulse > 40) begin
+          error($sformatf("outage with %s: restart pulse still on after 40 cycles", what));
+          finish_run();
+        end
+      end
+      if (pulse_end - first_pulse < 8 || pulse_end - first_pulse > 24) begin
+        error($sformatf("outage with %s: first restart pulse seen for %0d cycles, expected 16", what, pulse_end - first_pulse));
+      end
+      poll_unlocked(first_pulse + delay, 0, 1, "between the restart pulses");
+
+      // write during the outage
+      case (variant)
+        0: begin
+          send_packet(pll_packet(24'd0, 1'b1, 1'b0, 1'b0));
+        end
+        1: begin
+          send_packet(pll_packet(24'd0, 1'b0, 1'b0, 1'b0));
+          poll_unlocked(fabric_cycle + 300, 0, 0, "PLL disabled during the outage");
+          send_packet(pll_packet(24'd0, 1'b1, 1'b0, 1'b0));
+        end
+        default: begin
+          send_packet(pll_packet(24'd0, 1'b1, 1'b1, 1'b0));
+          poll_unlocked(fabric_cycle + 100, 1, 1, "PLL held in reset during the outage");
+          send_packet(pll_packet(24'd0, 1'b1, 1'b0, 1'b0));
+        end
+      endcase
+      last_write = fabric_cycle;
+
+      // the reference returns before the next pulse
+      poll_unlocked(last_write + 150, 0, 1, "after the write, reference still missing");
+      ref_stopped = 1'b0;
+      resumed = fabric_cycle;
+      note($sformatf("reference back %0d cycles after the first restart pulse", resumed - first_pulse));
+
+      // the next pulse comes on time, and lock returns after it
+      second_pulse = -1;
+      second_end = -1;
+      word = 64'd0;
+      while (!(word[59] && !word[58])) begin
+        request_status(word);
+        if (word[57] && second_end >= 0) begin
+          error($sformatf("outage with %s: a third restart pulse at cycle %0d", what, fabric_cycle - first_pulse));
+        end
+        if (word[57] && second_pulse < 0) begin
+          second_pulse = fabric_cycle;
+          if (second_pulse - first_pulse < 4096 - 8 || second_pulse - first_pulse > 4096 + 8) begin
+            error($sformatf("outage with %s: restart pulses %0d cycles apart, expected 4096", what, second_pulse - first_pulse));
+          end
+        end
+        if (!word[57] && second_pulse >= 0 && second_end < 0) second_end = fabric_cycle;
+        if (word[59] && second_pulse < 0) begin
+          error($sformatf("outage with %s: lock back before the second restart pulse", what));
+          finish_run();
+        end
+        if (second_pulse < 0 && fabric_cycle - first_pulse > 4096 + 40) begin
+          error($sformatf("outage with %s: no restart pulse in the %0d cycles after the first, lock still 0, last %s",
+                          what, fabric_cycle - first_pulse, describe(word)));
+          finish_run();
+        end
+        if (fabric_cycle - first_pulse > 4096 + limit_cycles(800)) begin
+          error($sformatf("outage with %s: lock not back %0d cycles after the first restart pulse, last %s",
+                          what, fabric_cycle - first_pulse, describe(word)));
+          finish_run();
+        end
+      end
+      note($sformatf("outage with %s: second restart pulse at cycle %0d, lock back at cycle %0d",
+                     what, second_pulse - first_pulse, fabric_cycle - first_pulse));
+      check_status(word, "status after the outage", 1, 0, 0, 1, DIVIDER, 0, 20, 0);
+
+      // the core works again
+      configure(0, 0, 1);
+      send_setting(3);
+      start_capture();
+      send_burst(1);
+      wait_words(words_before + 2, 3000, {"window search after the outage with ", what});
+    end
+  endtask
+
   task automatic test_lock_loss;
     reg [63:0] word;
     real stopped;
@@ -1098,6 +1261,12 @@ module fte_top_tb;
       start_capture();
       send_burst(1);
       wait_words(6, 3000, "window search after the restart");
+
+      // outages with a PLL_CTRL write before the reference returns
+      watchdog_ns = 100000.0;
+      outage_with_pll_command(0, 100, 6);
+      outage_with_pll_command(1, 1500, 8);
+      outage_with_pll_command(2, 3000, 10);
       final_checks();
     end
   endtask

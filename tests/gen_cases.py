@@ -345,6 +345,15 @@ def lock_loss():
     core.threshold = threshold
     covered = core.capture([(after, 5)])
     case.expect_words("window search after the restart", core.window_search(covered))
+
+    # three outages with a PLL_CTRL write, each ending in a core reset
+    for label in ("the same PLL_CTRL", "the PLL disabled", "the PLL held in reset by command"):
+        core.reset()
+        core.chips = chips
+        core.scale = 3
+        core.threshold = threshold
+        covered = core.capture([(after, 5)])
+        case.expect_words("window search after the outage with " + label, core.window_search(covered))
     return case
 
 

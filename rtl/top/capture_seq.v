@@ -3,6 +3,7 @@
 module capture_seq (
   input  wire         clk,
   input  wire         reset,
+  input  wire         reset_clocked,
   input  wire         smp_fifo_valid,
   input  wire [127:0] smp_fifo_data,
   output wire         smp_fifo_pop,
@@ -36,7 +37,9 @@ module capture_seq (
   reg        any_dropped;
   reg        fabric_reset_previous;
 
-  assign smp_fifo_pop = smp_fifo_valid & !reset;
+  // The FIFO's read pointer is kept by the core reset until the FIFO clear, so the pop
+  // takes the reset as asserted at a core edge.
+  assign smp_fifo_pop = smp_fifo_valid & !reset_clocked;
 
   // abandon on a fabric reset
   wire abandon = capture_active & fabric_reset_core & !fabric_reset_previous;

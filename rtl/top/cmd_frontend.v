@@ -3,6 +3,7 @@
 module cmd_frontend (
   input  wire        clk,
   input  wire        fabric_reset,
+  input  wire        fabric_reset_clocked,
   input  wire        power_on_reset,
   input  wire        core_in_reset,
   input  wire        lock_fabric,
@@ -28,7 +29,7 @@ module cmd_frontend (
   localparam OPCODE_STATUS = 4'h2;
   // restart pulses of 16 cycles start every 4,096 cycles
   localparam [11:0] RESTART_PULSE_LAST = 12'd15;
-  localparam [11:0] RESTART_WAIT_LAST = 12'd4079;
+  localparam [11:0] RESTART_PERIOD_LAST = 12'd4095;
 
   reg        stage_valid;
   reg [63:0] stage_data;
@@ -43,9 +44,11 @@ module cmd_frontend (
   wire stage_is_pll = (stage_opcode == OPCODE_PLL_CTRL);
 
   // Core packets (0x8 to 0xD) go to the FIFO and wait while the core is in reset.
-  // Every other opcode runs here, and an unknown one is dropped.
-  wire core_push = stage_valid & !fabric_reset & stage_is_core & !core_in_reset & !command_fifo_full;
-  wire fabric_execute = stage_valid & !fabric_reset & !stage_is_core & !(stage_is_status & status_valid);
+  // Every other opcode runs here, and an unknown one is dropped. The fabric reset keeps
+  // the FIFO's write pointer and words and the PLL control registers, so the push and the
+  // execution see it as asserted at a fabric edge.
+  wire core_push = stage_valid & !fabric_reset_clocked & stage_is_core & !core_in_reset & !command_fifo_full;
+  wire fabric_execute = stage_valid & !fabric_reset_clocked & !stage_is_core & !(stage_is_status & status_valid);
   wire stage_leaves = core_push | fabric_execute;
   wire pll_command = fabric_execute & stage_is_pll;
   wire status_command = fabric_execute & stage_is_status;
@@ -111,7 +114,14 @@ module cmd_frontend (
     end
   end
 
-  // restart the PLL after loss of lock
+  // Restart the PLL after loss of lock. The restart begins when lock falls while the PLL
+  // is enabled and not held in reset by command, and lasts until lock returns; a PLL_CTRL
+  // write does not end it. Its pulses of 16 cycles start every 4,096 cycles, counted from
+  // the loss of lock. A pulse starts only while the PLL is enabled and not held in reset
+  // by command, and a write that disables the PLL or holds it in reset ends a pulse.
+  wire command_enable = stage_data[32];
+  wire command_hold = stage_data[33];
+  wire restart_allowed = pll_command ? (command_enable & !command_hold) : (pll_enable & !pll_reset_command);
   wire lock_lost = lock_previous & !lock_fabric & pll_enable & !pll_reset_command & !restart_active;
 
   always @(posedge clk) begin
@@ -123,29 +133,24 @@ module cmd_frontend (
   end
 
   always @(posedge clk) begin
-    if (power_on_reset || pll_command) begin
+    if (power_on_reset) begin
       restart_active <= 1'b0;
       restart_pulse <= 1'b0;
       restart_count <= 12'd0;
     end else if (lock_lost) begin
       restart_active <= 1'b1;
-      restart_pulse <= 1'b1;
+      restart_pulse <= restart_allowed;
       restart_count <= 12'd0;
-    end else if (restart_active && restart_pulse) begin
-      if (restart_count == RESTART_PULSE_LAST) begin
-        restart_pulse <= 1'b0;
-        restart_count <= 12'd0;
-      end else begin
-        restart_count <= restart_count + 1'b1;
-      end
-    end else if (restart_active && lock_fabric) begin
-      restart_active <= 1'b0;
     end else if (restart_active) begin
-      if (restart_count == RESTART_WAIT_LAST) begin
-        restart_pulse <= 1'b1;
-        restart_count <= 12'd0;
-      end else begin
-        restart_count <= restart_count + 1'b1;
+      restart_count <= restart_count + 1'b1;
+      if (restart_pulse) begin
+        if (!restart_allowed || restart_count == RESTART_PULSE_LAST) begin
+          restart_pulse <= 1'b0;
+        end
+      end else if (lock_fabric) begin
+        restart_active <= 1'b0;
+      end else if (restart_count == RESTART_PERIOD_LAST) begin
+        restart_pulse <= restart_allowed;
       end
     end
   end

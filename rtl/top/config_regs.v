@@ -3,6 +3,7 @@
 module config_regs (
   input  wire        clk,
   input  wire        reset,
+  input  wire        reset_clocked,
   input  wire        cmd_fifo_valid,
   input  wire [63:0] cmd_fifo_data,
   output wire        cmd_fifo_pop,
@@ -50,7 +51,9 @@ module config_regs (
   wire search_hold = is_search & (capture_active ? !queue_empty : queue_full);
   wire hold = setting_hold | window_hold | capture_hold | search_hold;
 
-  assign cmd_fifo_pop = cmd_fifo_valid & !hold & !reset;
+  // The FIFO's read pointer is kept by the core reset until the FIFO clear, so the pop
+  // takes the reset as asserted at a core edge.
+  assign cmd_fifo_pop = cmd_fifo_valid & !hold & !reset_clocked;
 
   wire execute_replica = cmd_fifo_pop & is_replica;
   wire execute_scale = cmd_fifo_pop & is_scale;

@@ -72,8 +72,10 @@ module fte_top (
 
   // synchronize resets
   wire fabric_reset;
+  wire fabric_reset_clocked;
   wire power_on_reset;
   wire core_reset;
+  wire core_reset_clocked;
   wire core_fifo_clear;
   wire core_in_reset_fabric;
   wire fabric_reset_core;
@@ -87,8 +89,10 @@ module fte_top (
     .lock_pin(pll_lock),
     .test_mode(test_mode),
     .fabric_reset(fabric_reset),
+    .fabric_reset_clocked(fabric_reset_clocked),
     .power_on_reset(power_on_reset),
     .core_reset(core_reset),
+    .core_reset_clocked(core_reset_clocked),
     .core_fifo_clear(core_fifo_clear),
     .core_in_reset_fabric(core_in_reset_fabric),
     .fabric_reset_core(fabric_reset_core),
@@ -114,6 +118,7 @@ module fte_top (
   cmd_frontend u_cmd_frontend (
     .clk(fabric_clk_int),
     .fabric_reset(fabric_reset),
+    .fabric_reset_clocked(fabric_reset_clocked),
     .power_on_reset(power_on_reset),
     .core_in_reset(core_in_reset_fabric),
     .lock_fabric(lock_fabric),
@@ -138,6 +143,7 @@ module fte_top (
   sample_fifo u_sample_fifo (
     .clk(fabric_clk_int),
     .fabric_reset(fabric_reset),
+    .fabric_reset_clocked(fabric_reset_clocked),
     .core_in_reset(core_in_reset_fabric),
     .smp_valid(smp_valid),
     .smp_data(smp_data),
@@ -157,6 +163,7 @@ module fte_top (
     .rpt_fifo_ready(rpt_fifo_ready),
     .clk(fabric_clk_int),
     .fabric_reset(fabric_reset),
+    .fabric_reset_clocked(fabric_reset_clocked),
     .core_in_reset(core_in_reset_fabric),
     .status_valid(status_valid),
     .status_data(status_data),
@@ -186,6 +193,7 @@ module fte_top (
   config_regs u_config_regs (
     .clk(core_clk),
     .reset(core_reset),
+    .reset_clocked(core_reset_clocked),
     .cmd_fifo_valid(cmd_fifo_valid),
     .cmd_fifo_data(cmd_fifo_data),
     .cmd_fifo_pop(cmd_fifo_pop),
@@ -220,6 +228,7 @@ module fte_top (
   capture_seq u_capture_seq (
     .clk(core_clk),
     .reset(core_reset),
+    .reset_clocked(core_reset_clocked),
     .smp_fifo_valid(smp_fifo_valid),
     .smp_fifo_data(smp_fifo_data),
     .smp_fifo_pop(smp_fifo_pop),

@@ -8,6 +8,7 @@ module report_backend (
   output wire        rpt_fifo_ready,
   input  wire        clk,
   input  wire        fabric_reset,
+  input  wire        fabric_reset_clocked,
   input  wire        core_in_reset,
   input  wire        status_valid,
   input  wire [63:0] status_data,
@@ -23,10 +24,11 @@ module report_backend (
   wire [63:0] report_fifo_data;
 
   // Load the output register only when it is empty or its word is taken, so a
-  // word on offer is never withdrawn. A status reply goes ahead of the FIFO.
+  // word on offer is never withdrawn. A status reply goes ahead of the FIFO. The takes
+  // see the fabric reset as asserted at a fabric edge, since it keeps the read pointer.
   wire output_free = !rpt_valid | rpt_ready;
-  wire take_status = output_free & !fabric_reset & status_valid;
-  wire take_report = output_free & !fabric_reset & !status_valid & report_fifo_valid;
+  wire take_status = output_free & !fabric_reset_clocked & status_valid;
+  wire take_report = output_free & !fabric_reset_clocked & !status_valid & report_fifo_valid;
 
   assign status_ready = take_status;
   assign rpt_fifo_ready = !report_fifo_full;

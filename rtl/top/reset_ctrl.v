@@ -8,8 +8,10 @@ module reset_ctrl (
   input  wire lock_pin,
   input  wire test_mode,
   output wire fabric_reset,
-  output wire power_on_reset,
+  output reg  fabric_reset_clocked,
+  output reg  power_on_reset,
   output wire core_reset,
+  output wire core_reset_clocked,
   output wire core_fifo_clear,
   output wire core_in_reset_fabric,
   output wire fabric_reset_core,
@@ -17,7 +19,6 @@ module reset_ctrl (
 );
 
   wire fabric_reset_n;
-  wire power_on_reset_n;
   wire core_reset_n;
   wire core_in_reset_fabric_n;
   wire fabric_reset_core_n;
@@ -32,17 +33,38 @@ module reset_ctrl (
 
   assign fabric_reset = !fabric_reset_n;
 
-  // detect power-on, both pins low
-  wire power_on_request_n = fabric_rst_n_pin | core_rst_n_pin;
+  // The fabric reset is asserted asynchronously. The enables of registers that it keeps
+  // (crossing FIFO pointers and words, PLL control registers) take this copy, asserted at
+  // a fabric edge, so that a reset at any instant leaves them fully updated or untouched.
+  always @(posedge fabric_clk) begin
+    fabric_reset_clocked <= fabric_reset;
+  end
 
-  reset_sync u_power_on_reset_sync (
+  // Detect power-on from the synchronized levels of both pins: both low at three fabric
+  // edges in a row. Pins whose low phases overlap by less than a fabric cycle never
+  // reach the power-on reset, which is a register and asserts at a fabric edge.
+  wire fabric_pin_fabric;
+  wire core_pin_fabric;
+
+  sync_2ff u_fabric_pin_sync (
     .clk(fabric_clk),
-    .rst_n_in(power_on_request_n),
-    .test_mode(test_mode),
-    .rst_n_out(power_on_reset_n)
+    .d(fabric_rst_n_pin),
+    .q(fabric_pin_fabric)
   );
 
-  assign power_on_reset = !power_on_reset_n;
+  sync_2ff u_core_pin_sync (
+    .clk(fabric_clk),
+    .d(core_rst_n_pin),
+    .q(core_pin_fabric)
+  );
+
+  wire both_pins_low = !fabric_pin_fabric & !core_pin_fabric;
+  reg [1:0] both_pins_low_history;
+
+  always @(posedge fabric_clk) begin
+    both_pins_low_history <= {both_pins_low_history[0], both_pins_low};
+    power_on_reset <= both_pins_low & (&both_pins_low_history);
+  end
 
   // Build the core reset as one chain of 2 synchronizing and 16 hold stages, so
   // that core_reset comes from a single flop that the pin or a loss of lock
@@ -60,7 +82,10 @@ module reset_ctrl (
 
   assign core_reset = !core_reset_n;
 
-  // hold the core FIFO pointers for 8 cycles
+  // Count core cycles in reset. The first stage is the core reset asserted at a core
+  // edge, for the enables of registers that the core reset keeps (the read pointers of
+  // the command and sample FIFOs). The core clears its FIFO pointers from the last stage,
+  // after eight cycles in reset, so that the fabric has closed its side first.
   reg [7:0] reset_age;
 
   always @(posedge core_clk) begin
@@ -71,7 +96,8 @@ module reset_ctrl (
     end
   end
 
-  assign core_fifo_clear = core_reset & reset_age[7];
+  assign core_reset_clocked = reset_age[0];
+  assign core_fifo_clear = reset_age[7];
 
   // pass the core reset to the fabric
   sync_2ff u_core_in_reset_sync (

@@ -3,6 +3,7 @@
 module sample_fifo (
   input  wire         clk,
   input  wire         fabric_reset,
+  input  wire         fabric_reset_clocked,
   input  wire         core_in_reset,
   input  wire         smp_valid,
   input  wire [127:0] smp_data,
@@ -36,9 +37,10 @@ module sample_fifo (
   end
 
   // A sample offered while the fabric saw the core in reset is lost, and so is
-  // one that reaches the FIFO after it has closed.
-  wire sample_write = sample_valid & !fabric_reset & !sample_in_reset & !core_in_reset & !sample_fifo_full;
-  wire sample_lost = sample_valid & !fabric_reset & !sample_write;
+  // one that reaches the FIFO after it has closed. The write takes the fabric reset as
+  // asserted at a fabric edge, since the reset keeps the FIFO's pointer and words.
+  wire sample_write = sample_valid & !fabric_reset_clocked & !sample_in_reset & !core_in_reset & !sample_fifo_full;
+  wire sample_lost = sample_valid & !fabric_reset_clocked & !sample_write;
 
   async_fifo #(
     .WIDTH(128),
@@ -60,7 +62,7 @@ module sample_fifo (
   // The core pops every sample at more than twice the bus rate, so the FIFO
   // never fills out of reset. A full FIFO would drop the sample as lost.
   always @(posedge clk) begin
-    if (sample_valid && !fabric_reset && !sample_in_reset && !core_in_reset) begin
+    if (sample_valid && !fabric_reset_clocked && !sample_in_reset && !core_in_reset) begin
       assert (!sample_fifo_full);
     end
   end

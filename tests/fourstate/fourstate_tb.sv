@@ -484,7 +484,9 @@ module fourstate_tb;
       fabric_rst_n = 1'b0;
       core_rst_n = 1'b0;
       close_control(2);
-      pin_closed_edges = 2;
+      // The power-on reset acts at the sixth fabric edge: two synchronizing stages, three
+      // samples of both pins low and its own register.
+      pin_closed_edges = 6;
       cycles(16);
       #(FABRIC_PERIOD / 4.0);
       fabric_rst_n = 1'b1;
