@@ -86,7 +86,7 @@ which the ECO starts from.
        the PLL, and a 1 ns lock dropout replayed old commands.
      - high
      - A core-in-reset flag holds the fabric side of each FIFO closed or empty, the core
-       stays in reset 16 cycles after lock, and the PLL control registers are reset only
+       stays in reset 18 cycles after lock, and the PLL control registers are reset only
        at power-on.
      - the power-on of every bench run (``rpt_valid`` 0 for 200 fabric cycles with the
        PLL in reset), the four-state checks ``r5_power_on_pll_held`` and
@@ -187,8 +187,9 @@ which the ECO starts from.
      - After loss of lock, a core packet waiting in the input stage blocked the
        ``PLL_CTRL`` packets that could restart the PLL.
      - high
-     - The fabric pulses ``pll_reset`` on its own, with the divider held, until lock
-       returns.
+     - The fabric pulses ``pll_reset`` on its own, with the divider held, for as long
+       as lock is lost and the PLL is enabled and not held in reset by command.
+       ``PLL_CTRL`` writes do not end the pulses.
      - ``lock_loss``
    * - 18
      - The core-in-reset flag rose asynchronously into running fabric logic.

@@ -180,12 +180,13 @@ Clocks
 
 The PLL multiplies the reference by an unsigned 8.16 divider word. Its control pins
 (``div_word``, ``pll_enable``, ``pll_reset``) are driven by registers in the fabric domain
-and are quasi-static. The divider is written only while ``pll_reset`` is 1, and in test
-mode ``pll_clamp`` holds ``pll_reset`` at 1 and the other pins at 0. ``lock`` is
-asynchronous and is synchronized on both clocks. The PLL output drives only
-``u_core_clk_mux``, within its 15 fF limit. The mean fabric clock arrival above and the
-``ref_clk`` slew come from sign-off's timing of the second layout (run record "Top
-sign-off of the second layout").
+and are quasi-static. The divider is written only while ``PLL_CTRL`` holds the PLL in
+reset (the interface chapter gives the rule), and in test mode ``pll_clamp`` holds
+``pll_reset`` at 1 and the other pins at 0. ``lock`` is asynchronous and is
+synchronized on both clocks. The PLL output drives only ``u_core_clk_mux``, within its
+15 fF limit. The mean fabric clock arrival above and the ``ref_clk`` slew come from
+sign-off's timing of the second layout (run record "Top sign-off of the second
+layout").
 
 Power-on and reset order
 ------------------------
@@ -194,9 +195,9 @@ Each clock domain has its own reset pin, asserted asynchronously and released th
 synchronizer inside the block. Bring the block up in this order, which the specification
 chapter gives in full with the packet values:
 
-1. Hold ``fabric_rst_n`` and ``core_rst_n`` low together with ``fabric_clk`` and
-   ``ref_clk`` running, then release both. This resets the fabric logic and the PLL
-   control registers, which hold the PLL in reset.
+1. Hold ``fabric_rst_n`` and ``core_rst_n`` low together for at least four fabric
+   cycles with ``fabric_clk`` and ``ref_clk`` running, then release both. This resets
+   the fabric logic and the PLL control registers, which hold the PLL in reset.
 2. Send ``PLL_CTRL`` with the divider 480,000, ``pll_reset`` 1, ``pll_enable`` 1 and the
    load bit, then ``PLL_CTRL`` with ``pll_reset`` 0.
 3. Send ``STATUS`` until the status word shows lock and the core out of reset. The core
@@ -205,8 +206,10 @@ chapter gives in full with the packet values:
 
 A core packet sent before step 3 waits in the input stage and blocks the command stream
 until a fabric reset clears it. A fabric reset alone leaves the PLL and the core running,
-and a core reset alone leaves the PLL running. ``cmd_ready`` is low while the fabric logic
-is in reset. The interface chapter states what each reset does at the ports.
+and a core reset alone leaves the PLL running. The block takes power-on only from both pins
+low together for several fabric cycles, so a sequencer may end one reset as it starts the
+other. ``cmd_ready`` is low while the fabric logic is in reset. The interface chapter
+states what each reset does at the ports.
 
 Port budgets
 ------------

@@ -161,14 +161,15 @@ Replica chips
    A chip holds two sign bits. Bit 0 is the sign of the I part and bit 1 the sign of
    the Q part, where 0 means +1 and 1 means -1. Chip n is multiplied, conjugated, with
    sample n of the correlation window. The replica is all zero after a core reset, so
-   every chip is 1+j.
+   every chip is 1+j. The scale and the threshold are 0 after a core reset.
 
 PLL control
    ``PLL_CTRL`` always writes ``pll_enable`` and ``pll_reset``. It writes the divider
-   word only when bit 34 is 1 and ``pll_reset`` is 1 both before and after the packet,
-   so the divider never changes while the PLL runs. Otherwise the divider field is
-   ignored. The divider is an unsigned 8.16 fixed-point ratio: 480,000 (0x075300)
-   gives 153.6 MHz x 7.32421875 = 1.125 GHz.
+   word only when bits 34 and 33 of the packet are 1 and the ``pll_reset`` value last
+   written by ``PLL_CTRL`` is 1 as well. That value is 1 after power-on, and a restart
+   pulse does not count. The divider therefore never changes while the PLL runs.
+   Otherwise the divider field is ignored. The divider is an unsigned 8.16 fixed-point
+   ratio: 480,000 (0x075300) gives 153.6 MHz x 7.32421875 = 1.125 GHz.
 
 Window settings
    A count N of 1 to 4 is accepted. A ``WINDOW`` packet with a count of 0 or more
@@ -272,7 +273,8 @@ Status word (kind 0xF):
      - The fabric sees the core in reset
    * - 57
      - ``pll_reset``
-     - PLL reset pin as driven, restart pulses included
+     - PLL reset as driven by the fabric, restart pulses included. In test mode the
+       clamp holds the pin at 1 whatever this bit shows.
    * - 56
      - ``pll_enable``
      - PLL enable register
@@ -289,7 +291,9 @@ Status word (kind 0xF):
      - rejected windows
      - ``WINDOW`` packets rejected, saturating at 255; reset with the core
 
-The lost-packet and lost-sample counts are cleared by a fabric reset. The
+The fields are sampled when the ``STATUS`` leaves the input stage, which is one fabric
+cycle after it is taken, or later while an earlier reply waits in the buffer. The
+lost-packet and lost-sample counts are cleared by a fabric reset. The
 rejected-window count is a core register, cleared by a core reset and carried to the
 fabric through a synchronizer as a Gray count. It reads 0 while the fabric sees the
 core in reset.
@@ -307,7 +311,11 @@ Flags
    2 dropped    A burst of the window that started this search was dropped or
                 abandoned, so the search covers fewer slots.
    3 edge       The peak is at offset 0 or 127, so the fraction is 0.
-   4 empty      No slot of the search held a stored burst; every other field is 0.
+   4 empty      No slot of the search held a stored burst. The slots, beam, offset,
+                fraction, hypothesis, metric, frequency and angle fields are 0, and so
+                are the detected, saturated and edge flags. The sequence number counts
+                the search, and the dropped and commanded flags are set as for any
+                search.
    5 commanded  The search was started by a ``SEARCH`` packet, not by a window.
    10:6         0
    ============ ======================================================================
@@ -326,7 +334,8 @@ bursts that it started, and no further.
 
 When the last sample of a window has been captured, a search of its slots is queued.
 A ``SEARCH`` packet queues a search of the slots in its mask whose tags are valid. The
-search queue holds two searches, and they run in order.
+search queue holds two searches waiting besides the one that runs, and they run in
+order.
 
 Every search proceeds as follows:
 
@@ -389,7 +398,10 @@ Where requests meet
        While ``rpt_ready`` is 0 the report FIFO (eight words) fills, and then the
        search in progress waits before writing its next word. Captures go on, and
        windows queue their searches until the queue is full. A status reply waits in
-       its own one-word buffer and goes out before the next report word.
+       its own one-word buffer. From the second fabric edge after the edge that takes
+       its ``STATUS``, the reply goes out ahead of any report word that is not already
+       on offer. A second ``STATUS`` waits in the input stage while the buffer holds a
+       reply, and is then handled as though taken at the edge that frees the buffer.
 
 Resets
 ------
@@ -400,30 +412,53 @@ Resets
 
    * - Event
      - Effect
-   * - Power-on (``fabric_rst_n`` and ``core_rst_n`` low together)
+   * - Power-on (``fabric_rst_n`` and ``core_rst_n`` low together for four fabric
+       cycles or more)
      - Everything is reset, the PLL control registers too: ``pll_reset`` 1,
-       ``pll_enable`` 0, divider 0.
+       ``pll_enable`` 0, divider 0. The block takes power-on from the levels of both
+       pins, synchronized to ``fabric_clk``, which must run. The PLL control registers
+       are reset at the sixth rising fabric edge after both pins are low. Pins whose
+       low phases overlap by less than one fabric cycle are never taken for power-on,
+       so a core reset that ends as a fabric reset begins acts as the two resets alone.
    * - ``fabric_rst_n`` alone
      - The fabric registers are reset: ``cmd_ready`` and ``rpt_valid`` go to 0, a
        packet in the input stage and a report word on offer are discarded, and the
        lost counts are cleared. The PLL control registers, the core and the crossing
-       FIFOs' pointers are kept, so nothing is replayed. The core abandons a window
+       FIFOs' pointers are kept, so nothing is replayed. The reset acts at the first
+       rising fabric edge after the pin falls, and the transfers of that edge complete:
+       a packet leaving the input stage enters the command FIFO or is executed, a
+       sample enters the sample FIFO, and a report word moves to the output register,
+       where it is discarded. The core abandons a window
        that is being captured: the burst in progress is dropped, and the window's
-       search covers the bursts already complete, with the dropped flag set.
+       search covers the bursts already complete, with the dropped flag set. A window
+       counts as being captured from the execution of its ``CAPTURE``, also before its
+       first sample, and a window abandoned then gets an empty search with the dropped
+       flag set. A ``CAPTURE`` that the core executes while it already sees the fabric
+       reset is not abandoned. It starts with the first sample that the core takes
+       after it, as any window does. That is the first sample offered after the reset,
+       unless one offered in the two fabric cycles before the cycle in which
+       ``fabric_rst_n`` falls is still in the sample FIFO.
    * - ``core_rst_n`` alone, or loss of ``lock``
      - The core is reset, with its configuration, slot tags and search queue, and
-       stays in reset for 16 core cycles after both inputs are high again. Within two
+       stays in reset for 18 core cycles after both inputs are high again. Within two
        fabric cycles the fabric side closes the command and sample FIFOs, empties the
        report FIFO and stops taking core packets. The core holds its FIFO pointers for
        eight core cycles before it clears them, so that the fabric has closed first.
        The PLL keeps running unless it lost lock.
    * - Loss of ``lock`` while the PLL is enabled and not held in reset by command
      - The fabric pulses ``pll_reset`` for 16 fabric cycles with the divider held, and
-       pulses it again every 4,096 fabric cycles until lock returns.
+       again every 4,096 fabric cycles from the loss of lock, for as long as lock is
+       lost. A ``PLL_CTRL`` write does not end these pulses. A pulse starts only while
+       the PLL is enabled and not held in reset by command, and one due at another time
+       is left out, not delayed. A ``PLL_CTRL`` that disables the PLL or holds it in
+       reset ends a running pulse.
 
 After any reset ends, the first access is served normally: a packet offered in the
 first cycle in which ``cmd_ready`` is 1 is taken, and a sample offered in the first
-cycle after the core has left reset is captured if a window is running.
+cycle after the core has left reset is captured if a window is running. Samples are
+ignored, and not counted, until the fabric logic has left reset. The first sample taken
+after a fabric reset is the one offered in the cycle just before the first cycle in
+which ``cmd_ready`` is 1.
 
 Stream partition ports
 ----------------------
@@ -460,7 +495,8 @@ shift mode.
      - Request (see below)
    * - ``cfg_valid``, ``cfg_addr[4:0]``, ``cfg_data[31:0]``
      - in
-     - Configuration write: addresses 0 to 7 are the replica words, 8 is the scale
+     - Configuration write: addresses 0 to 7 are the replica words, 8 is the scale.
+       ``rst_n`` clears the replica words and the scale to 0.
    * - ``acc_rd_valid``, ``acc_rd_beam[2:0]``, ``acc_rd_offset[6:0]``
      - in
      - Accumulator readout
@@ -479,13 +515,17 @@ Requests:
 0       correlate     Correlate ``ctl_slot`` at offsets 0 to 127 into beam ``ctl_beam``. With
                       ``ctl_clear`` at 1 the sums overwrite the entries, otherwise they add.
 1       recompute     Compute the segment sums of ``ctl_slot`` at ``ctl_offset`` and hold them.
+                      They stay held until the next recompute, also across correlate requests.
 2       send          Put beat ``ctl_offset[1:0]`` of the held segment sums on ``res_data``.
 3       none          Ignored.
 ======= ============= =====================================================================
 
-The partition queues up to four correlate and recompute requests and runs them in
-order. Back-to-back correlate requests keep one offset per cycle across the slot
-boundary. ``sts_busy`` is 1 from the second cycle after a request has entered the
+Correlate and recompute requests run in order. At most four of them may be
+outstanding, the running one included, and more are forbidden. Also forbidden are a
+readout and a send in one cycle, a send or a configuration write while ``sts_busy`` is
+1, and samples into a slot that an outstanding request reads. The top never sends
+any of these. Back-to-back correlate requests keep one offset per cycle across the
+slot boundary. ``sts_busy`` is 1 from the second cycle after a request has entered the
 input register until its last accumulator write, or until its segment sums are held.
 
 A readout request or a send request is answered with ``res_valid`` exactly three

@@ -131,7 +131,9 @@ Correlate timing
    after the boundary. ``sts_busy`` rises two cycles after the request is on the ports
    and falls in the cycle after the slot's last accumulator write, 213 to 216 cycles
    after the request. Each further slot requested back to back adds exactly 128
-   cycles.
+   cycles. For a correlate request that arrives while another runs, but not in the
+   next cycle, ``sts_busy`` falls at least 128 cycles later than it would for the one
+   ahead alone, and at most 344 cycles after the later request.
 
 Readout
    A readout request reads every bank at address {beam, offset[6:2]} in the cycle after
@@ -302,8 +304,8 @@ The interface chapter gives every command packet, report word, flag and status f
 The command input stage takes at most one packet every two fabric cycles. Core packets
 cross to the core through a command FIFO of four words and are executed in order.
 Reports cross back through a report FIFO of eight words and leave from a fabric
-register. A status reply waits in its own one-word buffer and goes out before the next
-report word.
+register. A status reply waits in its own one-word buffer, and the interface chapter
+states when it goes out ahead of the report words.
 
 Resets
 ------
@@ -318,28 +320,39 @@ does at the ports. Inside the design:
    * - Reset
      - Effect
    * - Power-on
-     - Both pins low together reset the fabric logic and the PLL control registers
-       (``pll_reset`` 1, ``pll_enable`` 0, divider 0). The core clock stands still
-       until the PLL locks, and the core stays in reset until 18 core cycles after
-       lock, so its synchronous resets act once the clock runs.
+     - Both pins low together for four fabric cycles or more reset the fabric logic and
+       the PLL control registers (``pll_reset`` 1, ``pll_enable`` 0, divider 0). Each
+       pin's level passes a two-stage synchronizer on the fabric clock, and the
+       power-on reset is a register set when three samples in a row show both pins low,
+       so pins whose low phases overlap by less than a fabric cycle never give it. The
+       core clock stands still until the PLL locks, and the core stays in reset until 18
+       core cycles after lock, so its synchronous resets act once the clock runs.
    * - ``fabric_rst_n`` alone
      - The fabric registers are reset. The PLL control registers, the FIFO pointers on
-       both sides and the core keep running. The core sees the reset through a
-       synchronizer and abandons a window in capture.
+       both sides and the core keep running. The writes into the command and sample
+       FIFOs, the reads from the report FIFO and the execution of ``PLL_CTRL`` see the
+       reset through a flop, as asserted at a fabric edge, so a reset at any instant
+       leaves those registers whole. The core sees the reset through a synchronizer and
+       abandons a window in capture.
    * - ``core_rst_n`` alone
      - The core and the partitions are reset. The reset is released through an
        18-stage chain on the core clock: two synchronizing stages and 16 stages that
        hold the core in reset while its synchronous resets act. The fabric sees the
        core in reset through a synchronizer within two fabric cycles, then closes the
-       command and sample FIFOs and empties the report FIFO. The core clears its FIFO
-       pointers only after eight cycles in reset, so the fabric has closed first.
+       command and sample FIFOs and empties the report FIFO. The core's reads from the
+       command and sample FIFOs see the reset through a flop, as asserted at a core
+       edge. The core clears its FIFO pointers only after eight cycles in reset, so the
+       fabric has closed first.
    * - Loss of ``lock``
      - Acts as a core reset. If the PLL is enabled and not held in reset by command,
        the fabric pulses ``pll_reset`` for 16 fabric cycles with the divider held, and
-       again every 4,096 fabric cycles until lock returns.
+       again every 4,096 fabric cycles from the loss of lock, for as long as lock is
+       lost and the PLL is enabled and not held in reset by command. ``PLL_CTRL``
+       writes do not end the restart.
 
-In test mode every reset synchronizer passes its pin through, so scan controls the
-resets, and lock is ignored.
+In test mode the fabric and core reset synchronizers pass their pins through, so scan
+controls the resets, and lock is ignored. The power-on detector is made of plain flops
+on the scan chains.
 
 Power-on order
 --------------
@@ -347,11 +360,11 @@ Power-on order
 The PLL must run before any core packet is sent, because a core packet waits at the
 input stage while the core is in reset and blocks the packets behind it.
 
-1. Hold ``fabric_rst_n`` and ``core_rst_n`` low together with ``fabric_clk`` and
-   ``ref_clk`` running, then release both.
+1. Hold ``fabric_rst_n`` and ``core_rst_n`` low together for at least four fabric
+   cycles with ``fabric_clk`` and ``ref_clk`` running, then release both.
 2. Send ``PLL_CTRL`` with the divider 480,000, ``pll_reset`` 1, ``pll_enable`` 1 and
-   the load bit (0x1000_0007_0007_5300). The divider loads because ``pll_reset`` is 1
-   before and after the packet.
+   the load bit (0x1000_0007_0007_5300). The divider loads because the packet sets
+   ``pll_reset`` and the ``pll_reset`` register still holds its power-on value of 1.
 3. Send ``PLL_CTRL`` with ``pll_reset`` 0 and ``pll_enable`` 1
    (0x1000_0001_0000_0000).
 4. Send ``STATUS`` (0x2000_0000_0000_0000) until the status word shows lock (bit 59)
