@@ -100,13 +100,20 @@ fourstate-netlist-selftest:
 # The same on the final netlists with every state element known at time 0, once from
 # random values and once from their inverses: a report word that is right here and unknown
 # in fourstate-netlist shows pessimism of the four-state gate models, not a power-up dependence
-.PHONY: fourstate-netlist-known
+.PHONY: fourstate-netlist-known fourstate-netlist-random fourstate-netlist-inverted
 fourstate-netlist-known:
-	FOURSTATE_NETLIST=$(FLOW_VARIANT) FOURSTATE_INIT=random tests/fourstate/run.sh; first=$$?; \
-	  FOURSTATE_NETLIST=$(FLOW_VARIANT) FOURSTATE_INIT=random-inverted tests/fourstate/run.sh && test $$first -eq 0
+	$(MAKE) --no-print-directory -k fourstate-netlist-random fourstate-netlist-inverted
 
+fourstate-netlist-random:
+	FOURSTATE_NETLIST=$(FLOW_VARIANT) FOURSTATE_INIT=random tests/fourstate/run.sh
+
+fourstate-netlist-inverted:
+	FOURSTATE_NETLIST=$(FLOW_VARIANT) FOURSTATE_INIT=random-inverted tests/fourstate/run.sh
+
+# Run the three starts side by side, each in a folder of its own
 signoff-fourstate:
-	$(MAKE) --no-print-directory -k fourstate-netlist fourstate-netlist-known FLOW_VARIANT=$(FLOW_ECO_VARIANT)
+	$(MAKE) --no-print-directory -k -j3 fourstate-netlist fourstate-netlist-random fourstate-netlist-inverted \
+	  FLOW_VARIANT=$(FLOW_ECO_VARIANT)
 
 # Proofs behind the partition's surviving mutants (sby, one thread)
 .PHONY: mutant-proofs mutant-proofs-selftest
