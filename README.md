@@ -130,7 +130,9 @@ Python 3 with NumPy, and SymbiYosys (sby) for the mutant proofs.
 The test command, which CI runs: `make ci`. It runs the model self-check, the
 regeneration check of the test cases, `signoff run --only lock,design,bench` at both
 levels, coverage and mutants at both levels, the four-state check and its self-test,
-the partition flow through global placement with its constraint and supply checks, the
+the reset timing check (`make resets`: the crossing FIFOs' enables and the PLL register
+write never change between clock edges under resets asserted at any point of the cycle)
+and its self-test, the partition flow through global placement with its constraint and supply checks, the
 floorplan check's self-test and `signoff run --early` at both levels.
 
 `make signoff` (tests/run_signoff.sh) rebuilds both levels to GDS, runs the ECO stages
