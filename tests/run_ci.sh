@@ -7,12 +7,36 @@ passed=0
 failed=0
 failures=()
 
+# Hash the committed inputs of the build, so that a later run can tell whether a step's
+# earlier pass still holds. Uncommitted changes give a hash that no stamp matches.
+inputs_hash() {
+    local paths=(rtl flow constraints signoff tests designs views model Makefile
+                 ':!tests/run_ci.sh' ':!tests/run_signoff.sh')
+    {
+        git ls-files -s -- "${paths[@]}"
+        git status --porcelain -- "${paths[@]}"
+    } 2>&1 | sha256sum | cut -d' ' -f1
+}
+
+# With STEP_RESUME=1, a step whose stamp (build/ci/STEP.done) holds the current hash passed
+# in an earlier run of the same inputs and is not run again. Each passed step writes its
+# stamp, and each step removes it before it runs.
+hash=$(inputs_hash)
+
 # Run each step and keep its log
 for step in "$@"; do
+    stamp="build/ci/$step.done"
+    if [ "${STEP_RESUME:-0}" = 1 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
+        passed=$((passed + 1))
+        echo "CI step: $step passed in an earlier run of the same inputs ($stamp)"
+        continue
+    fi
+    rm -f "$stamp"
     echo "CI step: $step"
     start=$(date +%s)
     if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
         passed=$((passed + 1))
+        echo "$hash" > "$stamp"
         echo "CI step: $step passed in $(( $(date +%s) - start )) s"
     else
         failed=$((failed + 1))

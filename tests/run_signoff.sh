@@ -6,6 +6,8 @@
 # (FLOW_THREADS for flow steps, JOBS for signoff), so that the lanes of a phase fill the
 # machine's 15 cores without oversubscribing them and every run repeats exactly. Each step's
 # log is build/ci/STEP.log, as for make ci, and the summary names every failed step.
+# With STEP_RESUME=1, a step that passed in an earlier run of the same committed inputs
+# is not run again (tests/run_ci.sh), so a run stopped part way can go on from there.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
