@@ -238,3 +238,13 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - 0
      - 28,465 / 274,005
      - :doc:`2026-12-24-reset-signoff`
+   * - 2026-12-25 reset and PLL restart faults (1fd0761): tests fail before and pass after; make signoff of 3958569 stopped in phase 2
+     - both
+     - RTL tests, crossings on the routed base, layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`2026-12-25-reset-faults`

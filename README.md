@@ -17,13 +17,19 @@ band inside its 10 um keep-out ring (yellow), and the band logic (blue). `make p
 draws it with `doc/figures/layout_picture.py` from the routed top and partition databases
 of variant `base-eco` (here those of the clean-checkout run of 89009fc, release 1.0).
 
-**Current state (commit 666510d and later): the partition is signed off, the top misses
-by one pin.** A clean-checkout `make signoff` run of 666510d, which resets every data
-register of the frequency estimator and the timing interpolator, gave SIGNOFF PASS for
-`fte_stream` (28 passed) and SIGNOFF FAIL for `fte_top` (28 passed, `electrical` failed:
-one band register input at 0.3209 ns of slew against 0.32 ns at SS), and every other step
-passed, the four-state check on the final netlists with 17 of 17 (runs/2026-12-24-reset-signoff.rst).
-signoff/pending lists the slew miss. The ECO now upsizes the driver of such a net (commit
+**Current state (commit 1fd0761 and later): the RTL mends three reset faults and has no
+sign-off run yet.** Commit 1fd0761 keeps the PLL restart pulses going through `PLL_CTRL`
+writes, takes the enables of registers that a reset keeps from copies of the resets
+asserted at a clock edge, and takes power-on only from both pins low together for four
+fabric cycles. The bench, coverage, mutants, the four-state check, the new reset timing
+check (`make resets`) and CI pass on it, and the top's crossings check passed on a globally
+routed base layout of it. A clean-checkout `make signoff` of 3958569 was stopped in its
+second phase, since on this machine the whole run takes about nine hours
+(runs/2026-12-25-reset-faults.rst). The figures below, and signoff/pending, still describe
+the run of 666510d, the last complete one: SIGNOFF PASS for `fte_stream` (28 passed) and
+SIGNOFF FAIL for `fte_top` (28 passed, `electrical` failed: one band register input at
+0.3209 ns of slew against 0.32 ns at SS), with every other step passed
+(runs/2026-12-24-reset-signoff.rst). The ECO now upsizes the driver of such a net (commit
 a369e8d); a probe on that run's database cleared the pin, but the flow has not run it yet.
 
 **Release 1.0** is the last signed-off design: a clean-checkout `make signoff` run of
@@ -82,6 +88,14 @@ estimates.
 
 ## Closed in this round
 
+- The documents state the core's 18-cycle reset hold, the empty flag's zeroed fields, what
+  status bit 57 shows in test mode, and twelve rules that were missing or loose (commit
+  4f4e221), each checked against the RTL.
+- The top's crossing entries state what the RTL does and name their destinations: lock
+  clears the core reset chain and is synchronized into the fabric, each reset
+  synchronizer's output crosses through one two-stage synchronizer, and the sample FIFO's
+  word is loaded every core cycle and used only with its valid bit (commit 23deff5). The
+  sign-off run has yet to judge them.
 - The four-state check on the final netlists passes: every data register of the frequency
   estimator and the timing interpolator now takes the module reset (commit 666510d), and
   the final netlists of the clean-checkout run of 666510d pass all 17 checks with every
@@ -98,6 +112,11 @@ estimates.
 
 ## Open items
 
+- The RTL of 1fd0761 (reset and PLL restart faults mended) has no sign-off run: the top's
+  layout, its ECO, `signoff run` at both levels, the project's checks on the final netlists
+  and the hand-off views are still to be built from it (runs/2026-12-25-reset-faults.rst).
+  `STEP_RESUME=1 make signoff` goes on from the last step that passed with the same
+  committed inputs.
 - The top misses the slew limit at one pin in the run of 666510d: the D input of
   `u_band_pipe.outbound[0].acc_rd_offset_column[3]` at 0.3209 ns against 0.32 ns at SS
   (signoff/pending). Its net binds the functional setup, so the ECO kept it from buffering
@@ -143,8 +162,12 @@ timing, PLL keep-out and supply, design figures) and `make handoff`. The top's b
 run. It runs in four phases of lanes with pinned thread counts, takes about four and a
 half hours on 15 cores with 47 GB of memory (4 h 23 min in runs/2026-12-24-release.rst, 4 h 49 min in
 runs/2026-12-24-confirm.rst, 5 h 35 min in runs/2026-12-24-reset-signoff.rst with a CI run beside its first phase),
-and runs outside CI. Start no other sign-off or route beside it: a second top sign-off
-beside its own took the memory that this one needed.
+and runs outside CI. On the machine of runs/2026-12-25-reset-faults.rst the partition's
+ECO reroute took 1.8 times as long as in those runs, so the whole run would take about nine
+hours there: `STEP_RESUME=1 make signoff` skips each step that passed in an earlier run of
+the same committed inputs (tests/run_ci.sh keeps a stamp for each). Start no other sign-off
+or route beside it: a second top sign-off beside its own took the memory that this one
+needed.
 
 Other targets: `make flow-stream-final`, `make handoff-stream`, `make flow-top-place`,
 `make flow-top-route`, `make flow-top-final`, `make handoff-top`, `make check-floorplan`,
