@@ -8,24 +8,37 @@ failed=0
 failures=()
 
 # Hash the committed inputs of the build, so that a later run can tell whether a step's
-# earlier pass still holds. Uncommitted changes give a hash that no stamp matches.
+# earlier pass still holds. Uncommitted changes give a hash that no stamp matches. The
+# partition's layout steps read neither the top's RTL nor its flow, constraints, sign-off
+# configuration or hand-off scripts, so a change to those alone leaves their stamps valid;
+# every other step hashes the whole set.
+top_only=(':!rtl/top' ':!flow/fte_top' ':!flow/top.mk' ':!flow/handoff' ':!flow/handoff.mk'
+          ':!constraints/fte_top_*' ':!signoff/fte_top*')
 inputs_hash() {
     local paths=(rtl flow constraints signoff tests designs views model Makefile
-                 ':!tests/run_ci.sh' ':!tests/run_signoff.sh')
+                 ':!tests/run_ci.sh' ':!tests/run_signoff.sh' "$@")
     {
         git ls-files -s -- "${paths[@]}"
         git status --porcelain -- "${paths[@]}"
     } 2>&1 | sha256sum | cut -d' ' -f1
 }
+step_hash() {
+    case "$1" in
+        flow-stream-final|flow-stream-abstract|flow-stream-eco-reroute|flow-stream-eco-round2|flow-stream-eco-views)
+            inputs_hash "${top_only[@]}" ;;
+        *)
+            inputs_hash ;;
+    esac
+}
 
 # With STEP_RESUME=1, a step whose stamp (build/ci/STEP.done) holds the current hash passed
 # in an earlier run of the same inputs and is not run again. Each passed step writes its
 # stamp, and each step removes it before it runs.
-hash=$(inputs_hash)
 
 # Run each step and keep its log
 for step in "$@"; do
     stamp="build/ci/$step.done"
+    hash=$(step_hash "$step")
     if [ "${STEP_RESUME:-0}" = 1 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
         passed=$((passed + 1))
         echo "CI step: $step passed in an earlier run of the same inputs ($stamp)"

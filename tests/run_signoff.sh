@@ -44,10 +44,14 @@ echo "signoff: phase 3, the top's ECO beside the partition's sign-off"
 lanes "FLOW_THREADS=12 tests/run_ci.sh flow-top-eco-steps" \
       "JOBS=3 tests/run_ci.sh signoff-stream"
 
+# Memory: in the make signoff run of 8dc9662 the kernel killed the top's sign-off (11.5 GB in
+# the signoff process, 8 GB in an openroad session it ran) while the flat timing (7 GB) and
+# the four-state check's three simulations (13 GB) ran beside it on the 47 GB machine, so the
+# four-state check now follows the flat checks.
 echo "signoff: phase 4, the top's sign-off beside scan simulation and the flat checks, then hand-off"
 lanes "JOBS=8 tests/run_ci.sh signoff-top signoff-pll" \
-      "tests/run_ci.sh signoff-scan-sim signoff-fourstate" \
-      "tests/run_ci.sh signoff-flat-timing signoff-figures"
+      "tests/run_ci.sh signoff-scan-sim" \
+      "tests/run_ci.sh signoff-flat-timing signoff-figures signoff-fourstate"
 tests/run_ci.sh handoff || status=1
 
 if [ "$status" -eq 0 ]; then
