@@ -69,13 +69,28 @@ flow-top-steps:
 	$(FLOW_ORFS_TOP_LATE) $(FLOW_STEPS)
 
 # Top: ECO on the routed database against the partition's ECO views (lock-up latches, clock pin
-# slew, slew, and hold in shift mode), finished in a variant of its own that sign-off reads
+# slew, port buffers, slew, and hold in shift mode), in two rounds. The first starts from the
+# base layout and is finished in $(FLOW_VARIANT)-eco1; it changes nets of the clock trees
+# (the lock-up latches' clock buffers on the core tree's tap nets), which it times on their old
+# wires, and in the make signoff run of 8dc9662, which had the first round alone, the routed
+# result missed shift-mode hold by 9.0 ps at FF on 73 paths from the fabric tree into the core
+# tree that the ECO had left at +8.0 ps at BC. The second round repairs hold and slew on the
+# first round's extracted parasitics, changes no clock net, and is finished in the variant
+# that sign-off reads. The same two rounds serve the partition (flow/flow.mk).
 FLOW_TOP_ECO_RESULTS = $(FLOW_WORK)/results/asap7/fte_top/$(FLOW_ECO_VARIANT)
-.PHONY: flow-top-eco flow-top-eco-steps flow-top-eco-run flow-top-eco-timing
+.PHONY: flow-top-eco flow-top-eco-steps flow-top-eco-round flow-top-eco-run flow-top-eco-timing
 flow-top-eco: flow-top-final
 	$(MAKE) --no-print-directory flow-top-eco-steps
 
 flow-top-eco-steps:
+	$(MAKE) --no-print-directory flow-top-eco-round FLOW_ECO_VARIANT=$(FLOW_VARIANT)-eco1 \
+	  FLOW_STREAM_ECO_RESULTS=$(FLOW_STREAM_ECO_RESULTS) FLOW_TOP_ECO_FINISH='do-6_report do-6_final.sdc'
+	$(MAKE) --no-print-directory flow-top-eco-round FLOW_VARIANT=$(FLOW_VARIANT)-eco1 \
+	  FLOW_ECO_VARIANT=$(FLOW_ECO_VARIANT) FLOW_STREAM_ECO_RESULTS=$(FLOW_STREAM_ECO_RESULTS)
+
+# One round, from $(FLOW_VARIANT) into $(FLOW_ECO_VARIANT)
+FLOW_TOP_ECO_FINISH ?= do-6_report do-6_final.sdc do-gds
+flow-top-eco-round:
 	@test -e $(FLOW_TOP_RESULTS)/6_final.odb || { echo "flow-top-eco: no $(FLOW_TOP_RESULTS)/6_final.odb"; exit 1; }
 	@test -e $(FLOW_STREAM_ECO_RESULTS)/fte_stream_ss.lib || { echo "flow-top-eco: no partition ECO views in $(FLOW_STREAM_ECO_RESULTS)"; exit 1; }
 	rm -rf $(FLOW_TOP_ECO_RESULTS)
@@ -87,8 +102,9 @@ flow-top-eco-steps:
 	mkdir -p $(FLOW_WORK)/reports/asap7/fte_top/$(FLOW_ECO_VARIANT)
 	cp $(FLOW_TOP_REPORTS)/scan_chains.rpt $(FLOW_WORK)/reports/asap7/fte_top/$(FLOW_ECO_VARIANT)/
 	$(MAKE) --no-print-directory flow-top-steps FLOW_VARIANT=$(FLOW_ECO_VARIANT) \
-	  FLOW_STEPS='do-6_report do-6_final.sdc do-gds'
-	$(MAKE) --no-print-directory flow-top-eco-timing FLOW_VARIANT=$(FLOW_ECO_VARIANT)
+	  FLOW_STREAM_VIEWS_DIR=$(FLOW_STREAM_ECO_RESULTS) FLOW_STEPS='$(FLOW_TOP_ECO_FINISH)'
+	$(MAKE) --no-print-directory flow-top-eco-timing FLOW_VARIANT=$(FLOW_ECO_VARIANT) \
+	  FLOW_STREAM_VIEWS_DIR=$(FLOW_STREAM_ECO_RESULTS)
 
 FLOW_TOP_ECO_GUARD_PS ?= 150
 FLOW_TOP_ECO_SETUP_MARGIN ?= 10

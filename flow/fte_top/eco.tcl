@@ -98,6 +98,62 @@ foreach inst [$region getRegionInsts] {
   incr slot
 }
 
+# Two input ports drive long wires on their own, behind the driving cell that the constraints
+# give every input (BUFx2): ref_clk runs from its west pin around the PLL ring to u_pll/ref_in
+# on the east face (108.7 ps at SS against the PLL pin's limit of 100 ps in the make signoff
+# run of 8dc9662), and scan_clk runs past the core clock mux to the fabric clock mux 67 um
+# further east (320.6 ps against 320 at the fabric trunk's first buffer). The slew repair
+# leaves a net without a driver cell alone, so each gets a buffer in the PLL-side fence: the
+# reference beside the PLL pin it drives, and the scan clock beside the core clock mux, where
+# it drives both muxes, so that both trees see the same added delay in shift mode. A trial
+# on the final database of that run (placement estimates, no route) gave 16.6 ps at
+# u_pll/ref_in and 16.5 ps at the core mux's input.
+proc eco_port_buffer {port master name x y} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set net [[$block findBTerm $port] getNet]
+  set type [$net getSigType]
+  set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  if {[llength $pins] == 0} {
+    error "eco.tcl: port $port drives no cell input"
+  }
+  set loads [lmap pin $pins {get_full_name $pin}]
+  # The second round finds the buffer of the first in place
+  if {[llength $pins] == 1 && [string match ${name}_* [get_full_name [get_cells -of_objects [lindex $pins 0]]]]} {
+    puts "eco: port $port already drives $loads alone"
+    return
+  }
+  insert_buffer -buffer_cell $master -net [$net getName] -load_pins $pins \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name ${name}_ -net_name ${name}_net_
+  set driver ""
+  foreach iterm [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[[$driver findITerm A] getNet] getName] ne [$net getName]} {
+    error "eco.tcl: no buffer between $port and $loads"
+  }
+  [[$driver findITerm Y] getNet] setSigType $type
+  set region [$block findRegion pll_side]
+  set old [$driver getRegion]
+  if {$old ne "NULL"} {
+    $old removeInst $driver
+  }
+  $region addInst $driver
+  eco_note [format "%s %s at (%.3f, %.3f) in the PLL-side fence drives %s from port %s" \
+    [$driver getName] $master [expr {double($x) / $micron}] [expr {double($y) / $micron}] $loads $port]
+}
+set reference [[$block findInst u_pll] findITerm ref_in]
+lassign [$reference getAvgXY] found reference_x reference_y
+eco_port_buffer ref_clk BUFx4_ASAP7_75t_L ref_clk_pll_buffer \
+  [expr {[$fence xMin] + round(1.0 * $micron)}] $reference_y
+set core_mux_pin [sta::sta_to_db_pin [sta::find_pin u_core_clk_mux/u_clock_select/B1]]
+lassign [$core_mux_pin getAvgXY] found mux_x mux_y
+eco_port_buffer scan_clk BUFx12f_ASAP7_75t_L scan_clk_port_buffer \
+  [expr {max([$fence xMin] + round(1.0 * $micron), $mux_x - round(3.0 * $micron))}] $mux_y
+
 # A register pin on a clock net that also feeds the next level's buffers sees the slow edge of
 # that net's far end: u_band_pipe.outbound[0].cfg_data_column[11] hung on a BUFx12f that drove
 # ten leaf buffers, 43 um away, at 72.6 ps against 60 at TT after that driver was upsized.
