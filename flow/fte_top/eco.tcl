@@ -14,7 +14,10 @@ eco_start_routing
 set handle [open $::env(FLOW_ECO_SWAPS)]
 foreach line [split [read $handle] "\n"] {
   if {$line eq "" || [string match #* $line]} continue
-  lassign $line name master
+  # The names keep the database's escaped brackets, which reading the line as a list would drop
+  if {![regexp {^(\S+)\s+(\S+)$} $line -> name master]} {
+    error "eco.tcl: cannot read the swap line '$line'"
+  }
   set inst [$block findInst $name]
   set cell [[ord::get_db] findMaster $master]
   if {$inst eq "NULL" || $cell eq "NULL"} {
