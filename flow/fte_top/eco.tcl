@@ -36,6 +36,8 @@ close $handle
 set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach latch [$block getInsts] {
   if {![string match scan_lockup_* [$latch getName]]} continue
+  # In the second round the first round's clock buffers (scan_lockup_*_clock) match too
+  if {[$latch findITerm Q] eq "NULL"} continue
   set target ""
   foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK" && \
