@@ -7,6 +7,18 @@ eco_load
 eco_summary before
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
+# The first round marks the nets that bind the functional setup do-not-touch for its last
+# repair, and its database keeps the marks; the second round sets its own from its own guard
+# list, so the old marks are cleared (with them, inserting a delay cell on such a net failed
+# with RSZ-3017 in the trial of the second round)
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr cleared
+  }
+}
+puts "eco: $cleared do-not-touch marks of an earlier round cleared"
 set snapshot [eco_snapshot]
 eco_start_routing
 
@@ -307,7 +319,13 @@ proc eco_free_load {path guard_nets} {
 # than overshoot
 set stage_ps [dict create WC 20.0 BC 12.0]
 set margin $::env(FLOW_ECO_HOLD_MARGIN)
+# Names go on from the first round's, so that no new cell takes a name of one in place
 set inserted 0
+foreach inst [$block getInsts] {
+  if {[regexp {^shift_hold_([0-9]+)_} [$inst getName] -> index] && $index >= $inserted} {
+    set inserted [expr {$index + 1}]
+  }
+}
 set left {}
 proc eco_delay_cells {pin stages label} {
   upvar inserted inserted
