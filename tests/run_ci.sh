@@ -9,11 +9,11 @@ failures=()
 
 # Hash the committed inputs of the build, so that a later run can tell whether a step's
 # earlier pass still holds. Uncommitted changes give a hash that no stamp matches. The
-# partition's layout steps read neither the top's RTL nor its flow, constraints, sign-off
-# configuration or hand-off scripts, so a change to those alone leaves their stamps valid;
-# every other step hashes the whole set.
+# partition's layout steps read neither the top's RTL, flow, constraints and hand-off
+# scripts nor the sign-off configurations and pending list, so a change to those alone
+# leaves their stamps valid; every other step hashes the whole set.
 top_only=(':!rtl/top' ':!flow/fte_top' ':!flow/top.mk' ':!flow/handoff' ':!flow/handoff.mk'
-          ':!constraints/fte_top_*' ':!signoff/fte_top*')
+          ':!constraints/fte_top_*' ':!signoff')
 inputs_hash() {
     local paths=(rtl flow constraints signoff tests designs views model Makefile
                  ':!tests/run_ci.sh' ':!tests/run_signoff.sh' "$@")
