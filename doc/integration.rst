@@ -160,9 +160,11 @@ Clocks
    * - ``ref_clk``
      - 6.5104 ns
      - West pin
-     - 153.6 MHz, to ``u_pll`` only. With the ``BUFx2`` driver that the constraints
-       assume, its slew at the PLL's input is 97.3 ps at SS against the 100 ps of the
-       PLL's view, so drive it at least as strongly. Both figures rest on the PLL's
+     - 153.6 MHz, to ``u_pll`` only, through one ``BUFx4`` just outside the PLL ring at
+       its pin face. Without that buffer, behind the ``BUFx2`` driver that the
+       constraints assume, the slew at the PLL's input came out at 108.7 ps at SS against
+       the 100 ps of the PLL's view (run record "make signoff of the reset fault RTL").
+       Drive the pin at least as strongly as a ``BUFx2``. The figures rest on the PLL's
        abstract and are estimates.
    * - ``fabric_clk``
      - 2.0 ns
@@ -184,9 +186,8 @@ and are quasi-static. The divider is written only while ``PLL_CTRL`` holds the P
 reset (the interface chapter gives the rule), and in test mode ``pll_clamp`` holds
 ``pll_reset`` at 1 and the other pins at 0. ``lock`` is asynchronous and is
 synchronized on both clocks. The PLL output drives only ``u_core_clk_mux``, within its
-15 fF limit. The mean fabric clock arrival above and the ``ref_clk`` slew come from
-sign-off's timing of the second layout (run record "Top sign-off of the second
-layout").
+15 fF limit. The mean fabric clock arrival above comes from sign-off's timing of the
+second layout (run record "Top sign-off of the second layout").
 
 Power-on and reset order
 ------------------------

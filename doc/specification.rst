@@ -987,7 +987,15 @@ round repairs on the rerouted parasitics. The wire split is needed because
 0.334 ns against 0.32 ns at SS.
 
 The top's ECO (``make flow-top-eco-steps``) starts from the routed second layout (variant
-``base``) and reads the partition's ECO views. The two modes need different fixes and one
+``base``) and reads the partition's ECO views. It runs in two rounds, each of the two
+sessions below. The first round is finished in variant ``base-eco1``; the second starts
+from its routed and extracted result, where the first round's changes to clock nets (the
+lock-up latches' clock buffers, the port buffers) have their real wires, repairs what is
+left, changes no clock net, and is finished in ``base-eco``, which sign-off reads. With the
+first round alone, the route moved the core leaves 11.7 ps later and the fabric leaves 4.0 ps
+earlier than the session's estimate, and 73 shift-mode hold paths from the fabric tree into
+the core tree that it had left at +8.0 ps missed by up to 9.0 ps at FF (run record "make
+signoff of the reset fault RTL"). The second round has not yet run in a sign-off run. The two modes need different fixes and one
 session reads one mode, so it runs in two sessions. The first
 (``flow/fte_top/eco_guard.tcl``) reads the functional constraints. It sizes up or swaps to
 a faster threshold voltage the cells on functional paths within 10 ps of failing at SS,
@@ -1004,6 +1012,13 @@ The second session (``flow/fte_top/eco.tcl``) reads the shift-mode constraints, 
   and clocks them from the partitions' own ``clk`` nets (see `Scan chains and lock-up
   latches`_);
 - moves the members of the PLL-side fence that lie outside it back into it;
+- puts a buffer on each of the ``ref_clk`` and ``scan_clk`` port nets in the PLL-side
+  fence: ``BUFx4`` beside ``u_pll/ref_in``, and ``BUFx12f`` beside the core clock mux,
+  where it drives both clock muxes so that both trees in shift mode see the same added
+  delay. These nets have no driver cell, which the slew repair leaves alone, and behind
+  the ``BUFx2`` driving cell of the constraints they came out at 108.7 ps against the PLL
+  pin's 100 ps and 320.6 ps against 320 ps at SS (run record "make signoff of the reset
+  fault RTL");
 - moves a register whose clock pin slew is over 66 ps at SS on a branch net to the output
   of the nearest buffer on that net, or upsizes the driver of a leaf net;
 - repairs slew and capacitance on placement estimates, with ``test_mode``, ``scan_en``

@@ -248,3 +248,13 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - \-
      - \-
      - :doc:`2026-12-25-reset-faults`
+   * - 2026-12-25 make signoff of the reset fault RTL (3958569 resumed at 8dc9662): partition PASS, top FAIL on shift hold and two port-net slews; four-state 17 of 17
+     - both
+     - sign-off
+     - +28.3 / 0.0
+     - 0
+     - +1.4 FF (partition), -9.0 FF shift (top)
+     - 0
+     - 0
+     - 28,465 / 274,005
+     - :doc:`2026-12-25-signoff-8dc9662`

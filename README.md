@@ -17,20 +17,25 @@ band inside its 10 um keep-out ring (yellow), and the band logic (blue). `make p
 draws it with `doc/figures/layout_picture.py` from the routed top and partition databases
 of variant `base-eco` (here those of the clean-checkout run of 89009fc, release 1.0).
 
-**Current state (commit 1fd0761 and later): the RTL mends three reset faults and has no
-sign-off run yet.** Commit 1fd0761 keeps the PLL restart pulses going through `PLL_CTRL`
-writes, takes the enables of registers that a reset keeps from copies of the resets
-asserted at a clock edge, and takes power-on only from both pins low together for four
-fabric cycles. The bench, coverage, mutants, the four-state check, the new reset timing
-check (`make resets`) and CI pass on it, and the top's crossings check passed on a globally
-routed base layout of it. A clean-checkout `make signoff` of 3958569 was stopped in its
-second phase, since on this machine the whole run takes about nine hours
-(runs/2026-12-25-reset-faults.rst). The figures below, and signoff/pending, still describe
-the run of 666510d, the last complete one: SIGNOFF PASS for `fte_stream` (28 passed) and
-SIGNOFF FAIL for `fte_top` (28 passed, `electrical` failed: one band register input at
-0.3209 ns of slew against 0.32 ns at SS), with every other step passed
-(runs/2026-12-24-reset-signoff.rst). The ECO now upsizes the driver of such a net (commit
-a369e8d); a probe on that run's database cleared the pin, but the flow has not run it yet.
+**Current state (commit 1fd0761 and later): the RTL mends three reset faults; its first
+sign-off run passed the partition and failed the top.** Commit 1fd0761 keeps the PLL restart
+pulses going through `PLL_CTRL` writes, takes the enables of registers that a reset keeps
+from copies of the resets asserted at a clock edge, and takes power-on only from both pins
+low together for four fabric cycles. The bench, coverage, mutants, the four-state check, the
+reset timing check (`make resets`) and CI pass on it. The `make signoff` of its RTL (started
+at 3958569 in a clean clone and resumed at 8dc9662 with `STEP_RESUME=1`,
+runs/2026-12-25-signoff-8dc9662.rst) gave SIGNOFF PASS for `fte_stream` (27 passed, figures
+as before) and SIGNOFF FAIL for `fte_top` on two classes: shift-mode hold at TT and FF
+(-9.0 ps at FF on 73 paths from the fabric tree into the core tree, which the one-round ECO
+had left at +8.0 ps on its estimate) and slew on two input port nets at SS (`u_pll/ref_in`
+0.1087 ns against 0.1, the scan clock trunk's first buffer 0.3206 ns against 0.32); the top's
+crossings check passed 9 of 9, and the four-state check on the final netlists passed 17 of 17
+from every start. signoff/pending lists the four items. Commits 9638e86 and c56d588 run the
+top's ECO in two rounds, the second on the first's extracted parasitics, and buffer both port
+nets; they have not been signed off yet. On this machine a whole `make signoff` takes about
+ten hours; with `STEP_RESUME=1` a run goes on from the last step that passed with the same
+inputs, and the partition's layout steps keep their stamps through changes to the top's
+files alone.
 
 **Release 1.0** is the last signed-off design: a clean-checkout `make signoff` run of
 commit 89009fc gave SIGNOFF PASS at both levels in its own steps and every other step of
@@ -112,18 +117,17 @@ estimates.
 
 ## Open items
 
-- The RTL of 1fd0761 (reset and PLL restart faults mended) has no sign-off run: the top's
-  layout, its ECO, `signoff run` at both levels, the project's checks on the final netlists
-  and the hand-off views are still to be built from it (runs/2026-12-25-reset-faults.rst).
-  `STEP_RESUME=1 make signoff` goes on from the last step that passed with the same
-  committed inputs.
-- The top misses the slew limit at one pin in the run of 666510d: the D input of
-  `u_band_pipe.outbound[0].acc_rd_offset_column[3]` at 0.3209 ns against 0.32 ns at SS
-  (signoff/pending). Its net binds the functional setup, so the ECO kept it from buffering
-  and left the slew. The ECO now upsizes such a net's driver (commit a369e8d); a probe on
-  that run's final database took the pin to 0.313 ns and its path's setup slack from 122.9
-  to 134.7 ps, but the ECO step, the top's sign-off and a clean-checkout `make signoff`
-  have not run with it yet (runs/2026-12-24-reset-signoff.rst).
+- The top fails sign-off on the RTL of 1fd0761 (runs/2026-12-25-signoff-8dc9662.rst):
+  shift-mode hold -0.4 ps at TT and -9.0 ps at FF (73 endpoints), and slew at
+  `u_pll/ref_in` (0.1087 ns against 0.1) and at `u_fabric_clk_mux/scan_clk_trunk6_5457/A`
+  (0.3206 ns against 0.32) at SS, in both modes (signoff/pending). The two-round top ECO
+  and the port buffers of commits 9638e86 and c56d588 answer them and have not been routed
+  in the flow or signed off. In that run `make handoff` built no top views and the PLL
+  supply check found no IR files, both because the top's sign-off had been killed (see the
+  run record).
+- The earlier top slew pin (`u_band_pipe.outbound[0].acc_rd_offset_column[3]`, 0.3209 ns in
+  the run of 666510d) is within the limit in the run of 8dc9662, where the ECO upsized its
+  driver (commit a369e8d).
 - Margins that passed by little: partition hold +1.4 ps at FF (the incremental route after
   the second ECO round took 10.6 ps of the 12 ps margin), and top shift-mode hold +2.9 ps
   at FF.
@@ -156,18 +160,22 @@ floorplan check's self-test and `signoff run --early` at both levels.
 
 `make signoff` (tests/run_signoff.sh) rebuilds both levels to GDS, runs the ECO stages
 (the partition's full reroute into `base-eco1` and its second round into `base-eco`, the
-top's ECO into `base-eco`), `signoff run` at each level on the ECO results, the project's
+top's ECO in two rounds, into `base-eco1` and `base-eco`), `signoff run` at each level on the ECO results, the project's
 own scripts (scan shift simulation, the four-state check on the final netlists, flat
 timing, PLL keep-out and supply, design figures) and `make handoff`. The top's base layout is built while the partition's ECO and sign-off
 run. It runs in four phases of lanes with pinned thread counts, takes about four and a
 half hours on 15 cores with 47 GB of memory (4 h 23 min in runs/2026-12-24-release.rst, 4 h 49 min in
 runs/2026-12-24-confirm.rst, 5 h 35 min in runs/2026-12-24-reset-signoff.rst with a CI run beside its first phase),
-and runs outside CI. On the machine of runs/2026-12-25-reset-faults.rst the partition's
-ECO reroute took 1.8 times as long as in those runs, so the whole run would take about nine
-hours there: `STEP_RESUME=1 make signoff` skips each step that passed in an earlier run of
-the same committed inputs (tests/run_ci.sh keeps a stamp for each). Start no other sign-off
-or route beside it: a second top sign-off beside its own took the memory that this one
-needed.
+and runs outside CI. On the machine of runs/2026-12-25-reset-faults.rst and
+runs/2026-12-25-signoff-8dc9662.rst the layout steps took 1.8 times as long as in those
+runs (partition reroute 6,274 s, second round 5,486 s, top ECO 6,094 s), so the whole run
+takes about ten hours there: `STEP_RESUME=1 make signoff` skips each step that passed in an
+earlier run of the same committed inputs (tests/run_ci.sh keeps a stamp for each; the
+partition's layout steps hash their own inputs only, without the top's RTL, flow,
+constraints, sign-off configuration and hand-off scripts). Start no other sign-off or route
+beside it: a second top sign-off beside its own took the memory that this one needed, and in
+the run of 8dc9662 the top's sign-off was killed for memory beside the flat timing and three
+four-state simulations, which phase 4 no longer runs together.
 
 Other targets: `make flow-stream-final`, `make handoff-stream`, `make flow-top-place`,
 `make flow-top-route`, `make flow-top-final`, `make handoff-top`, `make check-floorplan`,
