@@ -77,10 +77,11 @@ The three misses
     fail hold/shift/TT: -0.000388 ns (at least 0), u_sample_fifo.u_sample_fifo.memory[2][42]$_DFFE_PP_/QN to u_capture_seq.smp_data[42]$_DFF_P_/D; 1 of 13502 endpoints miss
     fail hold/shift/FF: -0.009017 ns (at least 0), u_sample_fifo.u_sample_fifo.memory[2][42]$_DFFE_PP_/QN to u_capture_seq.smp_data[42]$_DFF_P_/D; 73 of 13502 endpoints miss, by 0.2792 ns in all
 
-All 73 ends are core-tree registers loaded from fabric-tree registers: the sample FIFO's
-words into ``u_capture_seq.smp_data``, the command FIFO's words into ``u_config_regs``
-(``threshold``, ``window_gap``, ``window_beams``, ``cfg_data``), and ``u_capture_seq`` and
-``u_search_seq`` state. The ECO had left every shift-mode hold path at +8.0 ps or more at
+The ends are core-domain registers: the sample FIFO's read words in
+``u_capture_seq.smp_data``, the command FIFO's words in ``u_config_regs`` (``threshold``,
+``window_gap``, ``window_beams``, ``cfg_data``), and ``u_capture_seq`` and ``u_search_seq``
+state. For the worst path a walk of the clock nets placed the launching FIFO word on the
+fabric tree and the end on the core tree; the starts of the other paths were not read. The ECO had left every shift-mode hold path at +8.0 ps or more at
 BC (``eco: repaired BC setup 2064.1 ps, hold 8.0 ps``); the flow's timing of the routed,
 extracted result read -9.0 ps at BC. The same path timed on the base layout before the ECO
 (a probe session on ``base/6_final.odb`` with its SPEF) and on the ECO result::
