@@ -122,7 +122,9 @@ estimates.
   `u_pll/ref_in` (0.1087 ns against 0.1) and at `u_fabric_clk_mux/scan_clk_trunk6_5457/A`
   (0.3206 ns against 0.32) at SS, in both modes (signoff/pending). The two-round top ECO
   and the port buffers of commits 9638e86 and c56d588 answer them and have not been routed
-  in the flow or signed off. In that run `make handoff` built no top views and the PLL
+  in the flow or signed off; a trial of the second round on that run's database put in
+  656 delay cells and its own estimate ended at +4.7 ps of shift-mode hold at BC, under the
+  8 ps margin, for a reason not yet read. In that run `make handoff` built no top views and the PLL
   supply check found no IR files, both because the top's sign-off had been killed (see the
   run record).
 - The earlier top slew pin (`u_band_pipe.outbound[0].acc_rd_offset_column[3]`, 0.3209 ns in
