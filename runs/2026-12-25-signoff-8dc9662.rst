@@ -63,7 +63,7 @@ step and a trial of the ECO below:
     OPEN  electrical 11 of 13 (below; the pending rows of the run of 666510d matched the
           item names, not the pins)
 
-At landing, 96 minutes in, its ``drc`` group was still running (KLayout on the merged
+When it was stopped for the landing, 106 minutes in, its ``drc`` group was still running (KLayout on the merged
 GDS, slowed by the trial below beside it), and ``levels``, ``goals`` and ``record`` had
 not been reached, so this run wrote no verdict line and no figures; with ``slack``
 failed it cannot end in SIGNOFF PASS. The killed run and this one read the same
@@ -163,7 +163,7 @@ read 0.0 ps at SS), the port buffers went in, and the shift-mode hold passes put
 The estimate ends at +4.7 ps at BC, under the 8 ps margin, with no endpoint left that the
 passes could still serve; why was not read. At landing the trial was in detailed routing
 (10,369 violations after the first iteration), so it has no routed timing and no sign-off
-result. The cell count shows that the second round is no small repair: many shift-mode
+result; it was stopped there. The cell count shows that the second round is no small repair: many shift-mode
 hold paths lie between 0 and 8 ps after the first round's route.
 
 The project's checks on this run's final databases
