@@ -267,6 +267,9 @@ puts "eco: [dict size $guard_pins] register input pins and [dict size $guard_net
 # makes later by some ps takes that much from these paths alone (run 7: the fabric tree came
 # out about 14 ps later at BC than the ECO's estimate, and 13 sample input paths that the ECO
 # had left at +8.0 ps missed by 5.7 ps). Paths between registers of one tree keep the margin.
+# Output ports are endpoints too: the port buffer on scan_clk took the report outputs' hold
+# from +23.4 ps to +4.7 ps at BC on the second round's estimate, and a reader that took only
+# cell pins passed over them. A line of the report that it cannot read stops the ECO.
 set port_extra $::env(FLOW_ECO_PORT_HOLD_EXTRA)
 proc eco_hold_endpoints {margin port_extra} {
   set endpoints {}
@@ -278,11 +281,13 @@ proc eco_hold_endpoints {margin port_extra} {
         -format end -slack_max $limit -digits 3 {*}$from_arguments
       set text [sta::redirect_string_end]
       foreach line [split $text "\n"] {
-        if {[regexp {^(\S+/\S+) \(\S+\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin required arrival slack]} {
+        if {[regexp {^(\S+) \(\S+\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin required arrival slack]} {
           set need [expr {$limit - $slack}]
           if {![dict exists $endpoints $pin $corner] || [dict get $endpoints $pin $corner] < $need} {
             dict set endpoints $pin $corner $need
           }
+        } elseif {[regexp {[0-9]\.[0-9]+ \((MET|VIOLATED)\)} $line]} {
+          error "eco.tcl: an end-point line that the hold passes cannot read: $line"
         }
       }
     }
@@ -348,16 +353,27 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   set loads {}
   dict for {pin needs} $endpoints {
     set slash [string last / $pin]
-    set name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      # The report prints names plain; the database keeps a bus index's brackets escaped
-      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$slash < 0} {
+      # An output port: its failing paths get delay cells like those into a guarded pin
+      set port [get_ports -quiet $pin]
+      if {[llength $port] != 1 || [get_property $port direction] ne "output"} {
+        error "eco.tcl: the endpoint $pin is neither a cell pin nor an output port"
+      }
+      set end_pin $port
+      set inst ""
+    } else {
+      set end_pin [sta::find_pin $pin]
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        # The report prints names plain; the database keeps a bus index's brackets escaped
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco.tcl: no instance for the endpoint $pin"
+      }
     }
-    if {$inst eq "NULL"} {
-      error "eco.tcl: no instance for the endpoint $pin"
-    }
-    if {[[$inst getMaster] isSequential] && ![dict exists $guard_pins [string map {\\ {}} $pin]]} {
+    if {$inst ne "" && [[$inst getMaster] isSequential] && ![dict exists $guard_pins [string map {\\ {}} $pin]]} {
       set stages 1
       dict for {corner need} $needs {
         set stages [expr {max($stages, int(ceil($need / [dict get $stage_ps $corner])))}]
@@ -369,7 +385,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     # Each failing path into a guarded pin, at each corner
     set found 0
     foreach corner [dict keys $needs] {
-      foreach end [find_timing_paths -to [sta::find_pin $pin] -path_delay min -scene $corner \
+      foreach end [find_timing_paths -to $end_pin -path_delay min -scene $corner \
           -group_path_count 64 -endpoint_path_count 64 -unique_paths_to_endpoint \
           -slack_max [expr {$margin + $port_extra}]] {
         set path [$end path]
