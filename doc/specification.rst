@@ -995,7 +995,9 @@ left, changes no clock net, and is finished in ``base-eco``, which sign-off read
 first round alone, the route moved the core leaves 11.7 ps later and the fabric leaves 4.0 ps
 earlier than the session's estimate, and 73 shift-mode hold paths from the fabric tree into
 the core tree that it had left at +8.0 ps missed by up to 9.0 ps at FF (run record "make
-signoff of the reset fault RTL"). The second round has not yet run in a sign-off run. The two modes need different fixes and one
+signoff of the reset fault RTL"). With both rounds the route took 3.3 ps of the first
+round's estimate and 1.8 ps of the second's, and sign-off read +6.3 ps at FF (run record
+"Make signoff of the reset fault RTL with the two-round top ECO"). The two modes need different fixes and one
 session reads one mode, so it runs in two sessions. The first
 (``flow/fte_top/eco_guard.tcl``) reads the functional constraints. It sizes up or swaps to
 a faster threshold voltage the cells on functional paths within 10 ps of failing at SS,
@@ -1025,7 +1027,9 @@ The second session (``flow/fte_top/eco.tcl``) reads the shift-mode constraints, 
   and the PLL's ``lock`` freed from case analysis, because a moved cell's nets still carry
   their old extracted wires (the clamp's inputs came out at 1.5 ns of slew);
 - puts ``BUFx2`` delay cells in front of each register pin that misses the shift-mode
-  hold margin at SS or FF, in up to ten passes that time both corners again;
+  hold margin at SS or FF, and on the failing paths into each output port that misses it,
+  in up to ten passes that time both corners again; a line of the timer's end-point
+  report that it cannot read stops the session;
 - repairs slew and capacitance once more with the guarded nets left alone, legalizes and
   routes.
 

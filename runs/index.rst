@@ -258,3 +258,13 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - 0
      - 28,465 / 274,005
      - :doc:`2026-12-25-signoff-8dc9662`
+   * - 2026-12-25 make signoff of the reset fault RTL with the two-round top ECO (resumed at a095b80, top sign-off at 40a9845): SIGNOFF PASS at both levels; flat timing, scan, four-state and PLL checks pass
+     - both
+     - sign-off
+     - +28.3 / 0.0
+     - 0
+     - +1.4 FF (partition), +6.3 FF shift (top)
+     - 0
+     - 0
+     - 28,465 / 274,005
+     - :doc:`2026-12-25-signoff-a095b80`

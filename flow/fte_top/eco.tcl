@@ -267,8 +267,9 @@ puts "eco: [dict size $guard_pins] register input pins and [dict size $guard_net
 # makes later by some ps takes that much from these paths alone (run 7: the fabric tree came
 # out about 14 ps later at BC than the ECO's estimate, and 13 sample input paths that the ECO
 # had left at +8.0 ps missed by 5.7 ps). Paths between registers of one tree keep the margin.
-# Output ports are endpoints too: the port buffer on scan_clk took the report outputs' hold
-# from +23.4 ps to +4.7 ps at BC on the second round's estimate, and a reader that took only
+# Output ports are endpoints too: on the one-round result of the make signoff run of 8dc9662
+# the report outputs had +23.4 ps of shift-mode hold at BC, and +4.7 ps on the second round's
+# estimate after its edits (the scan_clk port buffer among them), and a reader that took only
 # cell pins passed over them. A line of the report that it cannot read stops the ECO.
 set port_extra $::env(FLOW_ECO_PORT_HOLD_EXTRA)
 proc eco_hold_endpoints {margin port_extra} {

@@ -15,29 +15,28 @@ The picture shows the routed top: eight partitions (purple) with their SRAMs dra
 (`fakeram_256x128` green, `fakeram_256x64` orange), the PLL (red) at the west end of the
 band inside its 10 um keep-out ring (yellow), and the band logic (blue). `make picture`
 draws it with `doc/figures/layout_picture.py` from the routed top and partition databases
-of variant `base-eco` (here those of the clean-checkout run of 89009fc, release 1.0).
+of variant `base-eco` (here those of the `make signoff` run of the reset fault RTL resumed at
+a095b80, runs/2026-12-25-signoff-a095b80.rst).
 
-**Current state (commit 1fd0761 and later): the RTL mends three reset faults; its first
-sign-off run passed the partition and failed the top.** Commit 1fd0761 keeps the PLL restart
-pulses going through `PLL_CTRL` writes, takes the enables of registers that a reset keeps
-from copies of the resets asserted at a clock edge, and takes power-on only from both pins
-low together for four fabric cycles. The bench, coverage, mutants, the four-state check, the
-reset timing check (`make resets`) and CI pass on it. The `make signoff` of its RTL (started
-at 3958569 in a clean clone and resumed at 8dc9662 with `STEP_RESUME=1`,
-runs/2026-12-25-signoff-8dc9662.rst) gave SIGNOFF PASS for `fte_stream` (27 passed, figures
-as before) and SIGNOFF FAIL for `fte_top` on two classes: shift-mode hold at TT and FF
-(-9.0 ps at FF on 73 paths from the fabric tree into the core tree, which the one-round ECO
-had left at +8.0 ps on its estimate) and slew on two input port nets at SS (`u_pll/ref_in`
-0.1087 ns against 0.1, the scan clock trunk's first buffer 0.3206 ns against 0.32); the top's
-crossings check passed 9 of 9, and the four-state check on the final netlists passed 17 of 17
-from every start. signoff/pending lists the four items. Commits 9638e86 and c56d588 run the
-top's ECO in two rounds, the second on the first's extracted parasitics, and buffer both port
-nets; they have not been signed off yet. On this machine a whole `make signoff` takes about
-ten hours; with `STEP_RESUME=1` a run goes on from the last step that passed with the same
-inputs, and the partition's layout steps keep their stamps through changes to the top's
-files alone.
+**Current state (commit 40a9845 and later): both levels of the RTL that mends three reset
+faults are signed off.** Commit 1fd0761 keeps the PLL restart pulses going through
+`PLL_CTRL` writes, takes the enables of registers that a reset keeps from copies of the
+resets asserted at a clock edge, and takes power-on only from both pins low together for
+four fabric cycles. The bench, coverage, mutants, the four-state check, the reset timing
+check (`make resets`) and CI pass on it. Its `make signoff` (a clean clone of 3958569,
+resumed at 8dc9662 and then at a095b80 with `STEP_RESUME=1`; the top's sign-off run again
+at 40a9845 on the same databases once signoff/pending was emptied,
+runs/2026-12-25-signoff-a095b80.rst) gave SIGNOFF PASS for `fte_stream` (27 passed) and
+SIGNOFF PASS for `fte_top` (28 passed). The top's ECO runs in two rounds, the second on the
+first's extracted parasitics, and buffers the `ref_clk` and `scan_clk` port nets; the
+shift-mode hold that the one-round ECO had missed by 9.0 ps at FF now passes with +6.3 ps,
+and both port-net slews are within their limits. On this machine a whole `make signoff`
+takes about ten hours; with `STEP_RESUME=1` a run goes on from the last step that passed
+with the same inputs, and the partition's layout steps keep their stamps through changes to
+the top's files alone.
 
-**Release 1.0** is the last signed-off design: a clean-checkout `make signoff` run of
+**Release 1.0** is the last released design (`signoff run --release` has not been run on
+the current one): a clean-checkout `make signoff` run of
 commit 89009fc gave SIGNOFF PASS at both levels in its own steps and every other step of
 that run passed (runs/2026-12-24-confirm.rst, 4 h 49 min), and `signoff run --release`
 gave SIGNOFF PASS at both levels on its databases, judged at commit 6945220 (`fte_stream`
@@ -52,12 +51,12 @@ from a report, a review finding or a failing test, and CI runs coverage at both 
 
 ## Targets and results
 
-Every figure below comes from the clean-checkout `make signoff` run of commit 666510d
-(runs/2026-12-24-reset-signoff.rst): the sign-off figures from its `signoff-stream` and
-`signoff-top` steps, and the design figures from its `signoff-flat-timing`,
-`signoff-figures`, `signoff-scan-sim`, `signoff-pll` and `signoff-fourstate` steps. Its
-partition databases equal those of release 1.0 (runs/2026-12-24-confirm.rst), so the
-partition's figures are release 1.0's too; the top's differ (the record lists both).
+Every figure below comes from the `make signoff` run of the reset fault RTL
+(runs/2026-12-25-signoff-a095b80.rst): the partition's from its `signoff-stream` step,
+the top's from its `signoff-top` step (run again at 40a9845 on the same databases), and
+the design figures from its `signoff-flat-timing`, `signoff-figures`, `signoff-scan-sim`,
+`signoff-pll` and `signoff-fourstate` steps. The partition's figures in runs/signoff.csv
+came out equal to those of release 1.0.
 Figures are at the slow corner (SS) unless stated. Figures that rest on the SRAMs' typical-only views or on the PLL abstract are
 estimates.
 
@@ -72,35 +71,40 @@ estimates.
 | Partition IR drop | at most 1% | 0.75% | `signoff-stream` |
 | Partition slew | Liberty and SDC limits | 0 pins over (worst 0.314 ns against 0.32) | `signoff-stream` |
 | Partition DRC, LVS, power | clean | 0, pass, 44.1 mW | `signoff-stream` |
-| Top outline | at most 274,100 um2 | 609.876 x 449.28 um, 274,005 um2, 87.1% with the macros | `signoff-top` |
-| Top setup slack, func | 0 or better | 0.0 SS and TT (lock-up latch ends, which borrow time), +83.4 FF | `signoff-top` |
-| Top hold slack, func | 0 or better | +22.6 SS, +17.3 TT, +10.0 FF | `signoff-top` |
-| Top slack, shift | 0 or better | setup +1,861 ps SS; hold +19.3 SS, +13.6 TT, +2.9 FF | `signoff-top` |
-| Top slew | Liberty and SDC limits | **miss**: 1 pin over at SS, 0.3209 ns against 0.32 (`u_band_pipe.outbound[0].acc_rd_offset_column[3]` D); 0.3054 TT, 0.2972 FF | `signoff-top` |
-| Top clock pin slew | 60 ps at TT | 32.1 ps | `signoff-top` |
-| Top port register skew | 100 ps (`fabric_clk`), 250 ps (`scan_clk`) | 7.8 ps and 41.3 ps at SS | `signoff-top` |
-| Top IR drop | at most 2% | 1.79% VDD, with each partition at its own run's 44.1 mW | `signoff-top` |
+| Top outline | at most 274,100 um2 | 609.876 x 449.28 um, 274,005 um2, 87.2% with the macros | `signoff-top` |
+| Top setup slack, func | 0 or better | 0.0 SS and TT (lock-up latch ends, which borrow time), +64.8 FF | `signoff-top` |
+| Top hold slack, func | 0 or better | +24.4 SS, +20.4 TT, +9.5 FF | `signoff-top` |
+| Top slack, shift | 0 or better | setup +1,858 ps SS; hold +24.4 SS, +18.8 TT, +6.3 FF | `signoff-top` |
+| Top slew | Liberty and SDC limits | 0 pins over (worst 0.280 ns SS against 0.32; 0.252 TT, 0.248 FF) | `signoff-top` |
+| Top clock pin slew | 60 ps at TT | 25.1 ps | `signoff-top` |
+| Top port register skew | 100 ps (`fabric_clk`), 250 ps (`scan_clk`) | 14.5 ps and 69.5 ps at SS | `signoff-top` |
+| Top IR drop | at most 2% | 1.79% VDD, 1.72% VSS, with each partition at its own run's 44.1 mW | `signoff-top` |
 | Top DRC, LVS | clean | 0, pass | `signoff-top` |
-| Top power, workload | none stated | 372.6 mW (the top 19.8 mW and each partition at its own run's 44.1 mW) | `signoff-top` |
+| Top power, workload | none stated | 372.7 mW (each partition at its own run's 44.1 mW) | `signoff-top` |
 | PLL keep-out and supply | ring clear, drop within 2% | pass: 0 cells in the ring, 0 foreign nets across it, supply 2.55 mV (0.36%) | `signoff-pll` |
-| Flat timing, both levels | 0 or better | setup 0.0 ps SS (27 lock-up latch ends at 0.0, borrowing), hold +1.4 ps FF, every loaded driver annotated | `signoff-flat-timing` |
+| Flat timing, both levels | 0 or better | setup 0.0 ps SS (24 lock-up latch ends at 0.0, borrowing), hold +1.4 ps FF, every loaded driver annotated | `signoff-flat-timing` |
 | SLVT share | at most 28% | 5.4% partition, 6.3% top, 5.4% design | `signoff-figures` |
 | Readout latency | at most 8 cycles | 7 cycles in every partition | `signoff-figures` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at the partition; pass at the top | sign-off `coverage`, both levels |
 | Mutants | 26 of 30, 14 of 20 in control | 93% and 90% at the partition; pass at the top | sign-off `mutants`, both levels |
 | Scan shift through every chain | every chain | 4 partition chains and 16 top chains (5,766 to 5,767 cells) | `signoff-scan-sim` |
-| Four-state run, final netlists | no control output unknown after reset | 17 of 17 checks pass with every state element unknown at time 0, and 17 of 17 from known random states (release 1.0's netlists: 16 of 17, runs/2026-12-24-fourstate-netlist.rst) | `signoff-fourstate` |
+| Four-state run, final netlists | no control output unknown after reset | 17 of 17 checks pass with every state element unknown at time 0, and 17 of 17 from known random states and from their inverses (release 1.0's netlists: 16 of 17, runs/2026-12-24-fourstate-netlist.rst) | `signoff-fourstate` |
 
 ## Closed in this round
 
+- The top signs off on the reset fault RTL (runs/2026-12-25-signoff-a095b80.rst): the
+  two-round ECO took the shift-mode hold at FF from -9.0 ps to +6.3 ps, and the port buffers
+  took `u_pll/ref_in` and the scan clock trunk's first buffer within their slew limits; the
+  ECO's hold passes now also read output ports (commit a095b80), which they had passed over
+  at +4.7 ps on their own estimate. signoff/pending is empty.
 - The documents state the core's 18-cycle reset hold, the empty flag's zeroed fields, what
   status bit 57 shows in test mode, and twelve rules that were missing or loose (commit
   4f4e221), each checked against the RTL.
 - The top's crossing entries state what the RTL does and name their destinations: lock
   clears the core reset chain and is synchronized into the fabric, each reset
   synchronizer's output crosses through one two-stage synchronizer, and the sample FIFO's
-  word is loaded every core cycle and used only with its valid bit (commit 23deff5). The
-  sign-off run has yet to judge them.
+  word is loaded every core cycle and used only with its valid bit (commit 23deff5); the
+  crossings check passes 9 of 9 on the routed top of the reset fault RTL.
 - The four-state check on the final netlists passes: every data register of the frequency
   estimator and the timing interpolator now takes the module reset (commit 666510d), and
   the final netlists of the clean-checkout run of 666510d pass all 17 checks with every
@@ -117,22 +121,16 @@ estimates.
 
 ## Open items
 
-- The top fails sign-off on the RTL of 1fd0761 (runs/2026-12-25-signoff-8dc9662.rst):
-  shift-mode hold -0.4 ps at TT and -9.0 ps at FF (73 endpoints), and slew at
-  `u_pll/ref_in` (0.1087 ns against 0.1) and at `u_fabric_clk_mux/scan_clk_trunk6_5457/A`
-  (0.3206 ns against 0.32) at SS, in both modes (signoff/pending). The two-round top ECO
-  and the port buffers of commits 9638e86 and c56d588 answer them and have not been routed
-  in the flow or signed off; a trial of the second round on that run's database put in
-  656 delay cells and its own estimate ended at +4.7 ps of shift-mode hold at BC, under the
-  8 ps margin, for a reason not yet read. In that run `make handoff` built no top views and the PLL
-  supply check found no IR files, both because the top's sign-off had been killed (see the
-  run record).
-- The earlier top slew pin (`u_band_pipe.outbound[0].acc_rd_offset_column[3]`, 0.3209 ns in
-  the run of 666510d) is within the limit in the run of 8dc9662, where the ECO upsized its
-  driver (commit a369e8d).
+- `signoff run --release` has not been run on the current design; release 1.0 stays the
+  last release. `make handoff` built all 46 views of the current databases (run record
+  of a095b80).
+- The top's ECO rounds each lose some of their hold margin in their own route (3.3 ps in
+  the first round and 1.8 ps in the second in runs/2026-12-25-signoff-a095b80.rst); the
+  second round's 8 ps margin covered it there, and no run has measured it on another
+  placement.
 - Margins that passed by little: partition hold +1.4 ps at FF (the incremental route after
-  the second ECO round took 10.6 ps of the 12 ps margin), and top shift-mode hold +2.9 ps
-  at FF.
+  the second ECO round took 10.6 ps of the 12 ps margin), and top shift-mode hold +6.3 ps
+  at FF (runs/2026-12-25-signoff-a095b80.rst).
 - Top ECO: a margin for paths between the core and fabric trees fixed shift-mode hold on
   the working build but cost functional setup, because the guard list cannot see the ECO's
   own cells (runs 9 and 10, runs/2026-12-23-eco-drift.rst); the flow keeps the rule of
@@ -170,8 +168,9 @@ half hours on 15 cores with 47 GB of memory (4 h 23 min in runs/2026-12-24-relea
 runs/2026-12-24-confirm.rst, 5 h 35 min in runs/2026-12-24-reset-signoff.rst with a CI run beside its first phase),
 and runs outside CI. On the machine of runs/2026-12-25-reset-faults.rst and
 runs/2026-12-25-signoff-8dc9662.rst the layout steps took 1.8 times as long as in those
-runs (partition reroute 6,274 s, second round 5,486 s, top ECO 6,094 s), so the whole run
-takes about ten hours there: `STEP_RESUME=1 make signoff` skips each step that passed in an
+runs (partition reroute 6,274 s, second round 5,486 s, top ECO 6,094 s; the top's
+two-round ECO 12,713 s and its sign-off 6,643 s in runs/2026-12-25-signoff-a095b80.rst),
+so the whole run takes about ten hours there: `STEP_RESUME=1 make signoff` skips each step that passed in an
 earlier run of the same committed inputs (tests/run_ci.sh keeps a stamp for each; the
 partition's layout steps hash their own inputs only, without the top's RTL, flow,
 constraints, sign-off configuration and hand-off scripts). Start no other sign-off or route
