@@ -1026,7 +1026,68 @@ module fte_top_tb;
       start_capture();
       send_burst(2);
       wait_words(5, 3000, "default window after the core reset");
+
+      // a packet written just before a core reset is counted as lost
+      check_lost_at_core_reset();
       final_checks();
+    end
+  endtask
+
+  // A core packet written into the command FIFO just before a core reset is discarded and
+  // counted as lost (interface, Where requests meet), whichever core edge first sees it.
+  // core_rst_n falls 1,050 to 1,750 ps after the fabric edge that writes the packet, which
+  // is before the core can execute it: its write pointer needs two core edges to cross
+  // and a third to be read, at least 1,778 ps after the write. Each reset time is tried
+  // with the packet taken at five successive fabric edges, which at the bench's periods
+  // (2.0 and 0.8889 ns, nine core cycles in four fabric cycles) meet the core clock at
+  // each of its four phases.
+  task automatic check_lost_at_core_reset;
+    reg [63:0] word;
+    reg [3:0] phases_seen;
+    integer count_before;
+    integer edge_index;
+    integer step;
+    integer taken_cycle;
+    integer misses;
+    real offset_ns;
+    begin
+      misses = 0;
+      for (step = 0; step < 8; step = step + 1) begin
+        offset_ns = 1.05 + 0.1 * step;
+        phases_seen = 4'd0;
+        for (edge_index = 0; edge_index < 5; edge_index = edge_index + 1) begin
+          request_status(word);
+          count_before = word[31:24];
+          if (word[59] !== 1'b1 || word[58] !== 1'b0 || count_before == 255) begin
+            error($sformatf("lost-packet sweep: status %s before the packet", describe(word)));
+            finish_run();
+          end
+
+          // offer the packet so that it is taken at a fabric edge of index edge_index modulo 4
+          while (((fabric_cycle + 1) % 4) != (edge_index % 4)) @(negedge fabric_clk);
+          send_packet(64'h9000_0000_0000_0005);
+          taken_cycle = fabric_cycle;
+          phases_seen[taken_cycle % 4] = 1'b1;
+
+          // the packet enters the FIFO at the next rising edge, half a cycle from here
+          #(fabric_period / 2.0 + offset_ns);
+          core_rst_n = 1'b0;
+          #(6.0 * fabric_period);
+          core_rst_n = 1'b1;
+          @(negedge fabric_clk);
+          wait_lock("lost-packet sweep");
+          request_status(word);
+          if (word[31:24] != count_before + 1) begin
+            misses = misses + 1;
+            error($sformatf("lost-packet sweep: reset %0d ps after the write, packet taken at cycle %0d: lost packets %0d, expected %0d",
+                            $rtoi(offset_ns * 1000.0 + 0.5), taken_cycle, word[31:24], count_before + 1));
+          end
+        end
+        if (phases_seen != 4'hF) begin
+          error($sformatf("lost-packet sweep: reset %0d ps after the write met only phases %b of four", $rtoi(offset_ns * 1000.0 + 0.5), phases_seen));
+        end
+      end
+      note($sformatf("lost-packet sweep: %0d of 40 packets not counted", misses));
     end
   endtask
 

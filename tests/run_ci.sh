@@ -8,12 +8,15 @@ failed=0
 failures=()
 
 # Hash the committed inputs of the build, so that a later run can tell whether a step's
-# earlier pass still holds. Uncommitted changes give a hash that no stamp matches. The
-# partition's layout steps read neither the top's RTL, flow, constraints and hand-off
-# scripts nor the sign-off configurations and pending list, so a change to those alone
-# leaves their stamps valid; every other step hashes the whole set.
-top_only=(':!rtl/top' ':!flow/fte_top' ':!flow/top.mk' ':!flow/handoff' ':!flow/handoff.mk'
-          ':!constraints/fte_top_*' ':!signoff')
+# earlier pass still holds. Uncommitted changes give a hash that no stamp matches. No
+# layout step reads the tests, the sign-off configurations and pending list or the model
+# (the flow reads the design descriptions for its file lists), and the partition's layout
+# steps read neither the top's RTL, flow, constraints and hand-off scripts, so a change to
+# those alone leaves the stamps of the layout steps valid. Every other step hashes the
+# whole set.
+layout_only=(':!tests' ':!signoff' ':!model')
+stream_layout_only=("${layout_only[@]}" ':!rtl/top' ':!flow/fte_top' ':!flow/top.mk'
+                    ':!flow/handoff' ':!flow/handoff.mk' ':!constraints/fte_top_*')
 inputs_hash() {
     local paths=(rtl flow constraints signoff tests designs views model Makefile
                  ':!tests/run_ci.sh' ':!tests/run_signoff.sh' "$@")
@@ -25,7 +28,9 @@ inputs_hash() {
 step_hash() {
     case "$1" in
         flow-stream-final|flow-stream-abstract|flow-stream-eco-reroute|flow-stream-eco-round2|flow-stream-eco-views)
-            inputs_hash "${top_only[@]}" ;;
+            inputs_hash "${stream_layout_only[@]}" ;;
+        flow-top-final|flow-top-eco-steps)
+            inputs_hash "${layout_only[@]}" ;;
         *)
             inputs_hash ;;
     esac

@@ -2,7 +2,11 @@
 
 module async_fifo #(
   parameter WIDTH = 64,
-  parameter ADDRESS_BITS = 2
+  parameter ADDRESS_BITS = 2,
+  // 0: the write side sees each read as soon as it is made. 1: it sees a read only at the
+  // next read edge, and only if read_confirm is 1 there, so that a read which the reader
+  // then discards is never seen as taken.
+  parameter CONFIRM_READS = 0
 ) (
   input  wire                    write_clk,
   input  wire                    write_clear,
@@ -13,6 +17,7 @@ module async_fifo #(
   input  wire                    read_clk,
   input  wire                    read_clear,
   input  wire                    read_enable,
+  input  wire                    read_confirm,
   output wire                    read_valid,
   output wire [WIDTH-1:0]        read_data
 );
@@ -91,21 +96,46 @@ module async_fifo #(
     end
   end
 
-  // advance the read pointer
+  // advance the read pointer; read_gray is the pointer that crosses to the write side
   always @(posedge read_clk) begin
     if (read_clear) begin
       read_binary <= {POINTER_BITS{1'b0}};
-      read_gray <= {POINTER_BITS{1'b0}};
     end else if (read_enable) begin
       read_binary <= read_binary_next;
-      read_gray <= read_binary_next ^ (read_binary_next >> 1);
     end
   end
+
+  wire [POINTER_BITS-1:0] read_gray_now;
+
+  generate
+    if (CONFIRM_READS) begin : confirmed_reads
+      // The read pointer as it stood before this edge, passed on while read_confirm is 1
+      assign read_gray_now = read_binary ^ (read_binary >> 1);
+
+      always @(posedge read_clk) begin
+        if (read_clear) begin
+          read_gray <= {POINTER_BITS{1'b0}};
+        end else if (read_confirm) begin
+          read_gray <= read_gray_now;
+        end
+      end
+    end else begin : immediate_reads
+      assign read_gray_now = read_gray;
+
+      always @(posedge read_clk) begin
+        if (read_clear) begin
+          read_gray <= {POINTER_BITS{1'b0}};
+        end else if (read_enable) begin
+          read_gray <= read_binary_next ^ (read_binary_next >> 1);
+        end
+      end
+    end
+  endgenerate
 
   // The read data crosses without a synchronizer. A word is read only after its
   // write pointer has crossed two stages, so it is stable; bound the path with a
   // maximum delay rather than a false path.
-  assign read_valid = !read_clear && (read_gray != write_gray_at_read);
+  assign read_valid = !read_clear && (read_gray_now != write_gray_at_read);
   assign read_data = memory[read_binary[ADDRESS_BITS-1:0]];
 
   // check pops

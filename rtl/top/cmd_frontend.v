@@ -22,7 +22,8 @@ module cmd_frontend (
   input  wire        core_fifo_clear,
   output wire        cmd_fifo_valid,
   output wire [63:0] cmd_fifo_data,
-  input  wire        cmd_fifo_pop
+  input  wire        cmd_fifo_pop,
+  input  wire        cmd_fifo_confirm
 );
 
   localparam OPCODE_PLL_CTRL = 4'h1;
@@ -73,13 +74,19 @@ module cmd_frontend (
     end
   end
 
-  // pass core packets to the core
+  // Pass core packets to the core. The core confirms a read at its next edge, unless
+  // that edge sees it in reset, so this side never sees a packet that the core read at
+  // the edge on which its reset began and then discarded. The write pointer is cleared
+  // from the second fabric edge that sees the core in reset, after the count below.
+  reg core_in_reset_previous;
+
   async_fifo #(
     .WIDTH(64),
-    .ADDRESS_BITS(2)
+    .ADDRESS_BITS(2),
+    .CONFIRM_READS(1)
   ) u_command_fifo (
     .write_clk(clk),
-    .write_clear(core_in_reset),
+    .write_clear(core_in_reset & core_in_reset_previous),
     .write_enable(core_push),
     .write_data(stage_data),
     .write_full(command_fifo_full),
@@ -87,6 +94,7 @@ module cmd_frontend (
     .read_clk(core_clk),
     .read_clear(core_fifo_clear),
     .read_enable(cmd_fifo_pop),
+    .read_confirm(cmd_fifo_confirm),
     .read_valid(cmd_fifo_valid),
     .read_data(cmd_fifo_data)
   );
@@ -165,22 +173,24 @@ module cmd_frontend (
     end
   end
 
-  // Count packets lost to a core reset. The occupancy is the fabric's view when it
-  // first sees the reset, so it may include packets that the core took in its last
-  // two cycles, whose read pointer had not yet crossed.
+  // Count packets lost to a core reset: those written and not confirmed as read. The
+  // count is taken at the second fabric edge that sees the core in reset. A read that the
+  // core confirms at its first edge in reset, which comes within one core cycle of the
+  // reset, has crossed by then, since the core clock is faster than the fabric clock.
   reg [7:0] lost_packets;
-  reg core_in_reset_previous;
+  reg core_in_reset_second;
 
   wire [8:0] lost_packets_sum = {1'b0, lost_packets} + {6'd0, command_fifo_count};
 
   always @(posedge clk) begin
     core_in_reset_previous <= core_in_reset;
+    core_in_reset_second <= core_in_reset_previous;
   end
 
   always @(posedge clk) begin
     if (fabric_reset) begin
       lost_packets <= 8'd0;
-    end else if (core_in_reset && !core_in_reset_previous) begin
+    end else if (core_in_reset && core_in_reset_previous && !core_in_reset_second) begin
       lost_packets <= lost_packets_sum[7:0] | {8{lost_packets_sum[8]}};
     end
   end

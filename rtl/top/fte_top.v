@@ -137,7 +137,8 @@ module fte_top (
     .core_fifo_clear(core_fifo_clear),
     .cmd_fifo_valid(cmd_fifo_valid),
     .cmd_fifo_data(cmd_fifo_data),
-    .cmd_fifo_pop(cmd_fifo_pop)
+    .cmd_fifo_pop(cmd_fifo_pop),
+    .cmd_fifo_confirm(!core_reset_clocked)
   );
 
   sample_fifo u_sample_fifo (

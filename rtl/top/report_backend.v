@@ -48,6 +48,7 @@ module report_backend (
     .read_clk(clk),
     .read_clear(core_in_reset),
     .read_enable(take_report),
+    .read_confirm(1'b1),
     .read_valid(report_fifo_valid),
     .read_data(report_fifo_bits)
   );

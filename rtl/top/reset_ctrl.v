@@ -84,7 +84,7 @@ module reset_ctrl (
 
   // Count core cycles in reset. The first stage is the core reset asserted at a core
   // edge, for the enables of registers that the core reset keeps (the read pointers of
-  // the command and sample FIFOs). The core clears its FIFO pointers from the last stage,
+  // the command and sample FIFOs, and the command FIFO's confirmed read pointer). The core clears its FIFO pointers from the last stage,
   // after eight cycles in reset, so that the fabric has closed its side first.
   reg [7:0] reset_age;
 

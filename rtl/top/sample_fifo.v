@@ -55,6 +55,7 @@ module sample_fifo (
     .read_clk(core_clk),
     .read_clear(core_fifo_clear),
     .read_enable(smp_fifo_pop),
+    .read_confirm(1'b1),
     .read_valid(smp_fifo_valid),
     .read_data(smp_fifo_data)
   );

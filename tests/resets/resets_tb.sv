@@ -65,10 +65,11 @@ module resets_tb;
   );
 
   // Enables under watch. The first four belong to the fabric clock, the rest to the core clock.
-  localparam integer ENABLES = 7;
+  localparam integer ENABLES = 8;
   localparam integer FABRIC_ENABLES = 4;
 
   wire [ENABLES-1:0] enables = {
+    dut.u_cmd_frontend.u_command_fifo.read_confirm,
     dut.u_report_backend.u_report_fifo.write_enable,
     dut.u_sample_fifo.u_sample_fifo.read_enable,
     dut.u_cmd_frontend.u_command_fifo.read_enable,
@@ -99,7 +100,7 @@ module resets_tb;
     end
   end
 
-  // results, one line each: bring-up, the seven enables, traffic after the resets
+  // results, one line each: bring-up, the eight enables, traffic after the resets
   localparam integer CHECKS = ENABLES + 2;
   localparam integer CHECK_BRING_UP = ENABLES;
   localparam integer CHECK_TRAFFIC = ENABLES + 1;
@@ -470,6 +471,7 @@ module resets_tb;
     check_name[4] = "command_fifo_read";
     check_name[5] = "sample_fifo_read";
     check_name[6] = "report_fifo_write";
+    check_name[7] = "command_fifo_confirm";
     check_name[CHECK_BRING_UP] = "bring_up";
     check_name[CHECK_TRAFFIC] = "traffic_after_resets";
     enable_name[0] = "command_write";
@@ -479,6 +481,7 @@ module resets_tb;
     enable_name[4] = "command_read";
     enable_name[5] = "sample_read";
     enable_name[6] = "report_write";
+    enable_name[7] = "command_confirm";
     enable_signal[0] = "u_cmd_frontend.u_command_fifo.write_enable";
     enable_signal[1] = "u_sample_fifo.u_sample_fifo.write_enable";
     enable_signal[2] = "u_report_backend.u_report_fifo.read_enable";
@@ -486,6 +489,7 @@ module resets_tb;
     enable_signal[4] = "u_cmd_frontend.u_command_fifo.read_enable";
     enable_signal[5] = "u_sample_fifo.u_sample_fifo.read_enable";
     enable_signal[6] = "u_report_backend.u_report_fifo.write_enable";
+    enable_signal[7] = "u_cmd_frontend.u_command_fifo.read_confirm";
     for (k = 0; k < ENABLES; k = k + 1) begin
       clock_name[k] = "core_clk";
       if (k < FABRIC_ENABLES) clock_name[k] = "fabric_clk";

@@ -128,8 +128,8 @@ if grep -q '^ERROR:' "$log"; then
     fail "RTL assertions" "$(grep -c '^ERROR:' "$log") failed, see $log"
 fi
 results=$(grep -c '^RESULT ' "$log")
-if [ "$results" -ne 9 ]; then
-    fail "results" "$results result lines, expected 9"
+if [ "$results" -ne 10 ]; then
+    fail "results" "$results result lines, expected 10"
 fi
 if ! grep -q '^RESETS PASS' "$log"; then
     fail "summary" "$(grep '^RESETS [A-Z]*:' "$log" || echo "no summary line")"

@@ -63,6 +63,10 @@ start_fault fabric_reset_unclocked rtl/top/cmd_frontend.v \
 start_fault core_reset_unclocked rtl/top/config_regs.v \
     's/^  assign cmd_fifo_pop = cmd_fifo_valid & !hold & !reset_clocked;$/  assign cmd_fifo_pop = cmd_fifo_valid \& !hold \& !reset;/'
 
+# The command FIFO's read confirmation takes the core reset as it comes from the pin
+start_fault confirm_unclocked rtl/top/fte_top.v \
+    's/^    .cmd_fifo_confirm(!core_reset_clocked)$/    .cmd_fifo_confirm(!core_reset)/'
+
 # The sample FIFO is never written, so no reset meets its write
 start_fault sample_write_never rtl/top/sample_fifo.v \
     "s/^  wire sample_write = sample_valid &/  wire sample_write = 1'b0 \& sample_valid \&/"
@@ -71,6 +75,7 @@ echo "selftest: waiting for the simulations"
 wait
 require_failed fabric_reset_unclocked command_fifo_write pll_register_write
 require_failed core_reset_unclocked command_fifo_read
+require_failed confirm_unclocked command_fifo_confirm
 require_failed sample_write_never sample_fifo_write
 
 # A missing replacement file fails the check
