@@ -78,13 +78,21 @@ flow-top-steps:
 # first round's extracted parasitics, changes no clock net, and is finished in the variant
 # that sign-off reads. The same two rounds serve the partition (flow/flow.mk).
 FLOW_TOP_ECO_RESULTS = $(FLOW_WORK)/results/asap7/fte_top/$(FLOW_ECO_VARIANT)
-.PHONY: flow-top-eco flow-top-eco-steps flow-top-eco-round flow-top-eco-run flow-top-eco-timing
+.PHONY: flow-top-eco flow-top-eco-steps flow-top-eco-round1 flow-top-eco-round2 flow-top-eco-round \
+	flow-top-eco-run flow-top-eco-timing
 flow-top-eco: flow-top-final
 	$(MAKE) --no-print-directory flow-top-eco-steps
 
+# Both rounds; make signoff runs them as two steps, so that a stopped run goes on from the second
 flow-top-eco-steps:
+	$(MAKE) --no-print-directory flow-top-eco-round1
+	$(MAKE) --no-print-directory flow-top-eco-round2
+
+flow-top-eco-round1:
 	$(MAKE) --no-print-directory flow-top-eco-round FLOW_ECO_VARIANT=$(FLOW_VARIANT)-eco1 \
 	  FLOW_STREAM_ECO_RESULTS=$(FLOW_STREAM_ECO_RESULTS) FLOW_TOP_ECO_FINISH='do-6_report do-6_final.sdc'
+
+flow-top-eco-round2:
 	$(MAKE) --no-print-directory flow-top-eco-round FLOW_VARIANT=$(FLOW_VARIANT)-eco1 \
 	  FLOW_ECO_VARIANT=$(FLOW_ECO_VARIANT) FLOW_STREAM_ECO_RESULTS=$(FLOW_STREAM_ECO_RESULTS)
 

@@ -29,7 +29,7 @@ step_hash() {
     case "$1" in
         flow-stream-final|flow-stream-abstract|flow-stream-eco-reroute|flow-stream-eco-round2|flow-stream-eco-views)
             inputs_hash "${stream_layout_only[@]}" ;;
-        flow-top-final|flow-top-eco-steps)
+        flow-top-final|flow-top-eco-round1|flow-top-eco-round2)
             inputs_hash "${layout_only[@]}" ;;
         *)
             inputs_hash ;;

@@ -41,7 +41,7 @@ lanes "FLOW_THREADS=8 tests/run_ci.sh flow-stream-eco-reroute flow-stream-eco-ro
       "FLOW_THREADS=7 tests/run_ci.sh flow-top-final"
 
 echo "signoff: phase 3, the top's ECO beside the partition's sign-off"
-lanes "FLOW_THREADS=12 tests/run_ci.sh flow-top-eco-steps" \
+lanes "FLOW_THREADS=12 tests/run_ci.sh flow-top-eco-round1 flow-top-eco-round2" \
       "JOBS=3 tests/run_ci.sh signoff-stream"
 
 # Memory: in the make signoff run of 8dc9662 the kernel killed the top's sign-off (11.5 GB in
