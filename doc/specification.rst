@@ -341,8 +341,15 @@ does at the ports. Inside the design:
        core in reset through a synchronizer within two fabric cycles, then closes the
        command and sample FIFOs and empties the report FIFO. The core's reads from the
        command and sample FIFOs see the reset through a flop, as asserted at a core
-       edge. The core clears its FIFO pointers only after eight cycles in reset, so the
-       fabric has closed first.
+       edge, so at its first edge in reset the core can still read a packet, which its
+       reset discards. The command FIFO therefore passes a read to the fabric only at
+       the next core edge, and only if that edge does not see the core in reset: a
+       packet read at the first edge in reset is never seen as taken. The fabric adds
+       the packets written and not passed on to the lost-packet count at its second
+       edge that sees the core in reset, when a read passed on at the core's first edge
+       in reset has crossed, since the core clock is faster than the fabric clock; it
+       clears its write pointer from that edge on. The core clears its FIFO pointers
+       only after eight cycles in reset, so the fabric has closed first.
    * - Loss of ``lock``
      - Acts as a core reset. If the PLL is enabled and not held in reset by command,
        the fabric pulses ``pll_reset`` for 16 fabric cycles with the divider held, and
@@ -988,8 +995,9 @@ round repairs on the rerouted parasitics. The wire split is needed because
 
 The top's ECO (``make flow-top-eco-steps``) starts from the routed second layout (variant
 ``base``) and reads the partition's ECO views. It runs in two rounds, each of the two
-sessions below. The first round is finished in variant ``base-eco1``; the second starts
-from its routed and extracted result, where the first round's changes to clock nets (the
+sessions below (``make flow-top-eco-round1`` and ``make flow-top-eco-round2``, which
+``make signoff`` runs as two steps). The first round is finished in variant
+``base-eco1``; the second starts from its routed and extracted result, where the first round's changes to clock nets (the
 lock-up latches' clock buffers, the port buffers) have their real wires, repairs what is
 left, changes no clock net, and is finished in ``base-eco``, which sign-off reads. With the
 first round alone, the route moved the core leaves 11.7 ps later and the fabric leaves 4.0 ps

@@ -1027,21 +1027,24 @@ module fte_top_tb;
       send_burst(2);
       wait_words(5, 3000, "default window after the core reset");
 
-      // a packet written just before a core reset is counted as lost
-      check_lost_at_core_reset();
+      // a packet written just before a core reset is counted as lost, and one executed
+      // before it is not
+      check_lost_at_core_reset(1.05, 1, "packet discarded by the core reset");
+      check_lost_at_core_reset(2.75, 0, "packet executed before the core reset");
       final_checks();
     end
   endtask
 
   // A core packet written into the command FIFO just before a core reset is discarded and
-  // counted as lost (interface, Where requests meet), whichever core edge first sees it.
-  // core_rst_n falls 1,050 to 1,750 ps after the fabric edge that writes the packet, which
-  // is before the core can execute it: its write pointer needs two core edges to cross
-  // and a third to be read, at least 1,778 ps after the write. Each reset time is tried
-  // with the packet taken at five successive fabric edges, which at the bench's periods
-  // (2.0 and 0.8889 ns, nine core cycles in four fabric cycles) meet the core clock at
-  // each of its four phases.
-  task automatic check_lost_at_core_reset;
+  // counted as lost (interface, Where requests meet), whichever core edge first sees it,
+  // and one that the core has executed before its reset is not counted. Its write pointer
+  // needs two core edges to cross and a third to be read: at least 1,778 ps and at most
+  // 2,667 ps after the fabric edge that writes it. core_rst_n falls first_ns to
+  // first_ns + 700 ps after that edge in steps of 100 ps, and each time is tried with the
+  // packet taken at five successive fabric edges, which at the bench's periods (2.0 and
+  // 0.8889 ns, nine core cycles in four fabric cycles) meet the core clock at each of its
+  // four phases. The count must grow by counted in each of the 40 trials.
+  task automatic check_lost_at_core_reset(input real first_ns, input integer counted, input string what);
     reg [63:0] word;
     reg [3:0] phases_seen;
     integer count_before;
@@ -1053,13 +1056,13 @@ module fte_top_tb;
     begin
       misses = 0;
       for (step = 0; step < 8; step = step + 1) begin
-        offset_ns = 1.05 + 0.1 * step;
+        offset_ns = first_ns + 0.1 * step;
         phases_seen = 4'd0;
         for (edge_index = 0; edge_index < 5; edge_index = edge_index + 1) begin
           request_status(word);
           count_before = word[31:24];
           if (word[59] !== 1'b1 || word[58] !== 1'b0 || count_before == 255) begin
-            error($sformatf("lost-packet sweep: status %s before the packet", describe(word)));
+            error($sformatf("%s: status %s before the packet", what, describe(word)));
             finish_run();
           end
 
@@ -1075,19 +1078,19 @@ module fte_top_tb;
           #(6.0 * fabric_period);
           core_rst_n = 1'b1;
           @(negedge fabric_clk);
-          wait_lock("lost-packet sweep");
+          wait_lock(what);
           request_status(word);
-          if (word[31:24] != count_before + 1) begin
+          if (word[31:24] != count_before + counted) begin
             misses = misses + 1;
-            error($sformatf("lost-packet sweep: reset %0d ps after the write, packet taken at cycle %0d: lost packets %0d, expected %0d",
-                            $rtoi(offset_ns * 1000.0 + 0.5), taken_cycle, word[31:24], count_before + 1));
+            error($sformatf("%s: reset %0d ps after the write, packet taken at cycle %0d: lost packets %0d, expected %0d",
+                            what, $rtoi(offset_ns * 1000.0 + 0.5), taken_cycle, word[31:24], count_before + counted));
           end
         end
         if (phases_seen != 4'hF) begin
-          error($sformatf("lost-packet sweep: reset %0d ps after the write met only phases %b of four", $rtoi(offset_ns * 1000.0 + 0.5), phases_seen));
+          error($sformatf("%s: reset %0d ps after the write met only phases %b of four", what, $rtoi(offset_ns * 1000.0 + 0.5), phases_seen));
         end
       end
-      note($sformatf("lost-packet sweep: %0d of 40 packets not counted", misses));
+      note($sformatf("%s: %0d of 40 trials with a wrong count", what, misses));
     end
   endtask
 
