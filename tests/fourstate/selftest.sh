@@ -114,7 +114,7 @@ run_fault() {
 
 # R5: the report FIFO offers words while the core is in reset and its pointers are unknown
 run_fault fifo_open_in_reset rtl/top/async_fifo.v \
-    's/assign read_valid = !read_clear \&\& (read_gray != write_gray_at_read);/assign read_valid = (read_gray != write_gray_at_read);/' \
+    's/assign read_valid = !read_clear \&\& (read_gray_now != write_gray_at_read);/assign read_valid = (read_gray_now != write_gray_at_read);/' \
     r5_power_on_pll_held r5_one_sided_reset_clock_stopped
 
 # R10: the correlator takes the sample memory's read data one cycle late
