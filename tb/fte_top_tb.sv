@@ -1027,11 +1027,78 @@ module fte_top_tb;
       send_burst(2);
       wait_words(5, 3000, "default window after the core reset");
 
+      // samples streaming through a core reset
+      check_samples_through_core_reset();
+
       // a packet written just before a core reset is counted as lost, and one executed
       // before it is not
       check_lost_at_core_reset(1.05, 1, "packet discarded by the core reset");
       check_lost_at_core_reset(2.75, 0, "packet executed before the core reset");
       final_checks();
+    end
+  endtask
+
+  // Samples streaming through a core reset: those offered while the fabric sees the core in
+  // reset are lost and counted, and every sample from the cycle in which the fabric sees the
+  // core out of reset is taken, so none is counted (interface, Where requests meet and
+  // Resets). That cycle ends at the edge at which a core packet waiting in the input stage
+  // leaves it, and a second packet waiting behind it is taken at the next edge. The stream
+  // starts four fabric cycles after core_rst_n falls, when the fabric already sees the reset,
+  // and runs on for 40 cycles; core_rst_n rises 250 to 1,650 ps after a falling fabric edge
+  // in steps of 200 ps, so that the core leaves reset at different phases of the fabric clock.
+  task automatic check_samples_through_core_reset;
+    reg [63:0] word;
+    integer count_before;
+    integer first_cycle;
+    integer taken_cycle;
+    integer streaming;
+    integer trial;
+    integer misses;
+    begin
+      misses = 0;
+      for (trial = 0; trial < 8; trial = trial + 1) begin
+        request_status(word);
+        count_before = word[23:8];
+        streaming = 1;
+        first_cycle = -1;
+        taken_cycle = -1;
+        fork
+          begin
+            #(fabric_period / 4.0);
+            core_rst_n = 1'b0;
+            cycles(4);
+            first_cycle = fabric_cycle + 1;
+            while (streaming) begin
+              smp_valid = 1'b1;
+              smp_data = {8{16'hA5A5}};
+              @(negedge fabric_clk);
+            end
+            smp_valid = 1'b0;
+            smp_data = 128'd0;
+          end
+          begin
+            cycles(4);
+            send_packet(64'h9000_0000_0000_0005);
+            send_packet(64'h9000_0000_0000_0005);
+            taken_cycle = fabric_cycle;
+            cycles(40);
+            streaming = 0;
+          end
+          begin
+            cycles(10);
+            #(0.25 + 0.2 * trial);
+            core_rst_n = 1'b1;
+          end
+        join
+        cycles(10);
+        request_status(word);
+        if (word[23:8] != count_before + taken_cycle - 1 - first_cycle) begin
+          misses = misses + 1;
+          error($sformatf("samples through a core reset, release %0d ps after a falling edge: %0d lost, expected %0d (stream from cycle %0d, second packet taken at cycle %0d)",
+                          250 + 200 * trial, word[23:8] - count_before, taken_cycle - 1 - first_cycle, first_cycle, taken_cycle));
+        end
+      end
+      note($sformatf("samples through a core reset: %0d of 8 trials with a wrong count", misses));
     end
   endtask
 
