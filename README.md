@@ -18,22 +18,27 @@ draws it with `doc/figures/layout_picture.py` from the routed top and partition 
 of variant `base-eco` (here those of the `make signoff` run of the reset fault RTL resumed at
 a095b80, runs/2026-12-25-signoff-a095b80.rst).
 
-**Current state (commit 40a9845 and later): both levels of the RTL that mends three reset
-faults are signed off.** Commit 1fd0761 keeps the PLL restart pulses going through
-`PLL_CTRL` writes, takes the enables of registers that a reset keeps from copies of the
-resets asserted at a clock edge, and takes power-on only from both pins low together for
-four fabric cycles. The bench, coverage, mutants, the four-state check, the reset timing
-check (`make resets`) and CI pass on it. Its `make signoff` (a clean clone of 3958569,
-resumed at 8dc9662 and then at a095b80 with `STEP_RESUME=1`; the top's sign-off run again
-at 40a9845 on the same databases once signoff/pending was emptied,
-runs/2026-12-25-signoff-a095b80.rst) gave SIGNOFF PASS for `fte_stream` (27 passed) and
-SIGNOFF PASS for `fte_top` (28 passed). The top's ECO runs in two rounds, the second on the
-first's extracted parasitics, and buffers the `ref_clk` and `scan_clk` port nets; the
-shift-mode hold that the one-round ECO had missed by 9.0 ps at FF now passes with +6.3 ps,
-and both port-net slews are within their limits. On this machine a whole `make signoff`
-takes about ten hours; with `STEP_RESUME=1` a run goes on from the last step that passed
-with the same inputs, and the partition's layout steps keep their stamps through changes to
-the top's files alone.
+**Current state: the RTL of commit 823b312 and later mends the lost-packet count, and its
+layout is not yet signed off.** Since the reset mend of 1fd0761 the core could read a core
+packet at its first edge in reset and discard it, and in some phases of the core clock
+against the fabric clock that packet was left out of the lost-packet count. The command
+FIFO now passes a read to the fabric only at the next core edge and only if that edge does
+not see the core in reset, and the fabric takes the count at its second edge in the reset
+(runs/2026-12-26-lost-packets.rst). The bench (17 of 17, with sweeps of the reset time
+against the write and of samples streaming through core resets), the top's mutants, the
+four-state and reset timing checks and their self-tests pass on it, and the CI pre-check
+of 8e309e4 passed all 17 steps. Its `make signoff` (resumed with `STEP_RESUME=1` on the
+partition's databases of 40a9845, whose inputs are unchanged) built the top's new base
+layout (routed with 0 violations), ran the top's first ECO round (routed shift-mode hold
++2.6 ps at FF) and the partition's sign-off (SIGNOFF PASS, 27 passed), and was stopped in
+the top's second ECO round; the top's `signoff run`, the project's checks on the final
+netlists and `make handoff` have not run on this RTL. **The last signed-off databases** are those of
+the reset fault RTL (commit 40a9845: SIGNOFF PASS for `fte_stream`, 27 passed, and for
+`fte_top`, 28 passed, runs/2026-12-25-signoff-a095b80.rst), whose RTL has the lost-packet
+fault; the targets table and the picture are of that run. On this machine a whole `make
+signoff` takes about ten hours; with `STEP_RESUME=1` a run goes on from the last step that
+passed with the same inputs, and the layout steps keep their stamps through changes to the
+tests and the sign-off configuration alone.
 
 **Release 1.0** is the last released design (`signoff run --release` has not been run on
 the current one): a clean-checkout `make signoff` run of
@@ -51,7 +56,8 @@ from a report, a review finding or a failing test, and CI runs coverage at both 
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` run of the reset fault RTL
+Every figure below comes from the `make signoff` run of the reset fault RTL, the last
+signed-off design, whose top RTL is that before the lost-packet mend of 823b312
 (runs/2026-12-25-signoff-a095b80.rst): the partition's from its `signoff-stream` step,
 the top's from its `signoff-top` step (run again at 40a9845 on the same databases), and
 the design figures from its `signoff-flat-timing`, `signoff-figures`, `signoff-scan-sim`,
@@ -92,6 +98,12 @@ estimates.
 
 ## Closed in this round
 
+- The lost-packet count includes a core packet that the core reads at its first edge in
+  reset and discards (commit 823b312, runs/2026-12-26-lost-packets.rst): on the RTL before
+  it 6 of 40 such packets were not counted in the bench's sweep, and none on 823b312. A
+  sweep of a packet executed before the reset (not counted) and a stream of samples
+  through core resets pass on 823b312; the second was written for a mutant that the top's
+  new mutant draw left alive, and it catches it.
 - The top signs off on the reset fault RTL (runs/2026-12-25-signoff-a095b80.rst): the
   two-round ECO took the shift-mode hold at FF from -9.0 ps to +6.3 ps, and the port buffers
   took `u_pll/ref_in` and the scan clock trunk's first buffer within their slew limits; the
@@ -121,9 +133,25 @@ estimates.
 
 ## Open items
 
-- `signoff run --release` has not been run on the current design; release 1.0 stays the
-  last release. `make handoff` built all 46 views of the current databases (run record
-  of a095b80).
+- The RTL of 823b312 has no sign-off: its `make signoff` built the top's new base layout,
+  ran the top's first ECO round and the partition's sign-off, and was stopped in the top's
+  second ECO round (runs/2026-12-26-lost-packets.rst). That round, the top's `signoff run`,
+  the checks on the final netlists and `make handoff` remain, with `STEP_RESUME=1` from
+  the steps that passed. signoff/pending is empty because
+  no sign-off has run on this RTL, not because it passed.
+- The lost-packet count is exact only while the core clock is faster than the fabric clock,
+  as at the specified frequencies: with a slower core clock, or one that stops at the reset
+  (a lost reference stops the PLL's clock), a packet that the core executed in its last cycle
+  before the reset can be counted too, since its read is confirmed at the core's next edge.
+  No bench case runs a slow core clock with packets in flight at a reset.
+- The bench's sweep of a packet executed before the reset does not tell the fabric's count
+  edge apart: a variant that counts at the first fabric edge in the reset passes it too.
+- The top's mutant run leaves mutants 4 (`freq_estimator`), 14 (`peak_tracker`), 98
+  (`magnitude`) and 99 (`correlator`) alive, as in its sign-off run of 40a9845; no better
+  test has been written for them.
+- `signoff run --release` has not been run on the reset fault RTL or later; release 1.0
+  stays the last release. `make handoff` built all 46 views of the databases of 40a9845
+  (run record of a095b80).
 - The top's ECO rounds each lose some of their hold margin in their own route (3.3 ps in
   the first round and 1.8 ps in the second in runs/2026-12-25-signoff-a095b80.rst); the
   second round's 8 ps margin covered it there, and no run has measured it on another
@@ -153,7 +181,8 @@ Python 3 with NumPy, and SymbiYosys (sby) for the mutant proofs.
 The test command, which CI runs: `make ci`. It runs the model self-check, the
 regeneration check of the test cases, `signoff run --only lock,design,bench` at both
 levels, coverage and mutants at both levels, the four-state check and its self-test,
-the reset timing check (`make resets`: the crossing FIFOs' enables and the PLL register
+the reset timing check (`make resets`: the crossing FIFOs' enables, the command FIFO's read
+confirmation and the PLL register
 write never change between clock edges under resets asserted at any point of the cycle)
 and its self-test, the partition flow through global placement with its constraint and supply checks, the
 floorplan check's self-test and `signoff run --early` at both levels.
@@ -172,8 +201,8 @@ runs (partition reroute 6,274 s, second round 5,486 s, top ECO 6,094 s; the top'
 two-round ECO 12,713 s and its sign-off 6,643 s in runs/2026-12-25-signoff-a095b80.rst),
 so the whole run takes about ten hours there: `STEP_RESUME=1 make signoff` skips each step that passed in an
 earlier run of the same committed inputs (tests/run_ci.sh keeps a stamp for each; the
-partition's layout steps hash their own inputs only, without the top's RTL, flow,
-constraints, sign-off configuration and hand-off scripts). Start no other sign-off or route
+layout steps hash neither the tests, the sign-off configuration nor the model, and the
+partition's leave out the top's RTL, flow, constraints and hand-off scripts too). Start no other sign-off or route
 beside it: a second top sign-off beside its own took the memory that this one needed, and in
 the run of 8dc9662 the top's sign-off was killed for memory beside the flat timing and three
 four-state simulations, which phase 4 no longer runs together.
@@ -185,7 +214,8 @@ fourstate-netlist`, `make fourstate-netlist-known` and `make fourstate-netlist-s
 (the four-state check on the final netlists of FLOW_VARIANT, about 25 minutes each), `make
 mutant-proofs` and `make mutant-proofs-selftest` (the proofs behind the surviving mutants), `make cases`,
 `make picture`, `make picture-stream`, `make flow-stream-eco-reroute`, `make
-flow-stream-eco-round2` and `make flow-top-eco-steps` (the ECO stages), `make handoff` and `make handoff-selftest`, and `make
+flow-stream-eco-round2` and `make flow-top-eco-steps` (the ECO stages; `make
+flow-top-eco-round1` and `make flow-top-eco-round2` run the top's rounds one at a time), `make handoff` and `make handoff-selftest`, and `make
 flow-stream-steps` and `make flow-top-steps`, which rerun named ORFS steps (FLOW_STEPS) from a
 stage whose inputs are built.
 
