@@ -36,18 +36,14 @@ report FIFOs are unchanged: no count depends on what their readers discard.
 Tests
 -----
 
-The bench's ``core_reset`` case, the Verilator bench of ``signoff run --only bench``:
+The bench's ``core_reset`` case, the Verilator bench of ``signoff run --only bench``
+(wrong trials on the RTL before 823b312, then on 823b312 and later)::
 
-====================================================  ===============  =================
-Check                                                 RTL before       823b312 and later
-====================================================  ===============  =================
-Packet discarded: reset 1,050 to 1,750 ps after the   6 of 40 wrong    0 of 40 wrong
-write, five successive fabric edges each
-Packet executed: reset 2,750 to 3,450 ps after the    0 of 40 wrong    0 of 40 wrong
-write (not counted)
-Samples streaming through eight core resets (added    not run          0 of 8 wrong
-at 8e309e4)
-====================================================  ===============  =================
+    packet discarded: reset 1,050 to 1,750 ps after the write,
+      five successive fabric edges each                          6 of 40    0 of 40
+    packet executed: reset 2,750 to 3,450 ps after the write,
+      not counted                                                0 of 40    0 of 40
+    samples streaming through eight core resets (8e309e4)        not run    0 of 8
 
 On the RTL before 823b312 the misses were the count N for N+1, for example with the reset
 1,150 ps after the write. A variant of 823b312 that takes the count at the first fabric
