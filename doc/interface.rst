@@ -390,7 +390,9 @@ Where requests meet
        packets and the status request first after power-on. A fabric reset clears a
        waiting packet.
    * - Core packets in the FIFO when the core enters reset
-     - They are discarded and counted as lost packets.
+     - They are discarded and counted as lost packets. When the reset stops the core
+       clock (a lost reference, or ``PLL_CTRL`` that disables the PLL or holds it in
+       reset), a packet that the core read in its last cycle is counted too.
    * - Samples while the core is in reset
      - They are not taken and are counted as lost samples.
    * - Report backpressure

@@ -140,10 +140,10 @@ estimates.
   the steps that passed. signoff/pending is empty because
   no sign-off has run on this RTL, not because it passed.
 - The lost-packet count is exact only while the core clock is faster than the fabric clock,
-  as at the specified frequencies: with a slower core clock, or one that stops at the reset
-  (a lost reference stops the PLL's clock), a packet that the core executed in its last cycle
-  before the reset can be counted too, since its read is confirmed at the core's next edge.
-  No bench case runs a slow core clock with packets in flight at a reset.
+  as at the specified frequencies: with a slower running core clock, a packet that the core
+  executed in its last cycle before the reset can be counted too, since its read is
+  confirmed at the core's next edge. No bench case runs a slow core clock with packets in
+  flight at a reset, nor a reset that stops the core clock with a packet just read.
 - The bench's sweep of a packet executed before the reset does not tell the fabric's count
   edge apart: a variant that counts at the first fabric edge in the reset passes it too.
 - The top's mutant run leaves mutants 4 (`freq_estimator`), 14 (`peak_tracker`), 98
