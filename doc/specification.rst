@@ -1003,9 +1003,11 @@ left, changes no clock net, and is finished in ``base-eco``, which sign-off read
 first round alone, the route moved the core leaves 11.7 ps later and the fabric leaves 4.0 ps
 earlier than the session's estimate, and 73 shift-mode hold paths from the fabric tree into
 the core tree that it had left at +8.0 ps missed by up to 9.0 ps at FF (run record "make
-signoff of the reset fault RTL"). With both rounds the route took 3.3 ps of the first
-round's estimate and 1.8 ps of the second's, and sign-off read +6.3 ps at FF (run record
-"Make signoff of the reset fault RTL with the two-round top ECO"). The two modes need different fixes and one
+signoff of the reset fault RTL"). With both rounds, on the layout of the lost-packet mend,
+the route took 5.4 ps of the first round's estimate and 7.6 ps of the second's 8.0 ps,
+and sign-off read +0.4 ps at FF (run record "Lost-packet count at the core's first edge
+in reset"); on that of the reset fault RTL it took 3.3 and 1.8 ps, and sign-off read
++6.3 ps (run record "Make signoff of the reset fault RTL with the two-round top ECO"). The two modes need different fixes and one
 session reads one mode, so it runs in two sessions. The first
 (``flow/fte_top/eco_guard.tcl``) reads the functional constraints. It sizes up or swaps to
 a faster threshold voltage the cells on functional paths within 10 ps of failing at SS,

@@ -2,8 +2,9 @@ Lost-packet count at the core's first edge in reset: RTL, tests and the top's ne
 =========================================================================================
 
 Commit 823b312 mends the lost-packet count of ``fte_top``, and the commits after it add
-its tests. This record gives the checks run on that RTL and the layout run that followed,
-which had not reached sign-off when it was stopped.
+its tests. This record gives the checks run on that RTL and the ``make signoff`` run that
+followed: stopped in the top's second ECO round, resumed with ``STEP_RESUME=1`` at that
+round, it gave SIGNOFF PASS at both levels, and every other step passed.
 
 The fault and its cause
 -----------------------
@@ -91,7 +92,23 @@ only) before phase 3 began. Steps::
     phase 2     flow-top-final              passed in 10,899 s (05:01 to 08:03, 7 threads)
     phase 3     flow-top-eco-round1         passed in 6,388 s (08:03 to 09:49, 12 threads)
                 signoff-stream              passed in 4,373 s
-    then        flow-top-eco-round2         running at the stop (from 09:49)
+    then        flow-top-eco-round2         stopped at 10:00
+    resumed     flow-top-eco-round2         passed in 5,023 s (10:58 to 12:20, 12 threads)
+    phase 4     signoff-top                 passed in 6,643 s (JOBS=8)
+                signoff-pll                 passed in 13 s
+                signoff-scan-sim            passed in 388 s
+                signoff-flat-timing         passed in 2,723 s
+                signoff-figures             passed in 397 s
+                signoff-fourstate           passed in 1,934 s
+    then        handoff                     passed in 696 s (46 views)
+
+The run ended at 14:23 with "signoff: every step passed". ``make handoff`` wrote its
+MANIFEST as of commit 6180555 with a dirty tree: ``--record`` had rewritten
+runs/signoff.csv in the clone before the hand-off step.
+
+The resumed run started from a clone pulled to 6180555 (documents only since 8e309e4);
+its stamps of the partition's steps, ``flow-top-final``, ``flow-top-eco-round1`` and
+``signoff-stream`` matched their inputs, so it began at ``flow-top-eco-round2``.
 
 The top's base layout:
 
@@ -125,8 +142,54 @@ The routed and extracted result of the round (``timing_final.summary.txt`` and
                 FF  setup +2095.0,             hold  +2.6
 
 The route took 5.4 ps of the estimate's +8.0 ps of shift-mode hold at FF (3.3 ps in the
-run of a095b80, which ended its first round at +4.8 ps). The second round repairs hold
-and slew on these parasitics; it had not finished when the run was stopped.
+run of a095b80, which ended its first round at +4.8 ps).
+
+The top's second ECO round (``build/ci/flow-top-eco-round2.log``) read the routed first
+round: functional setup 0.0 ps (SS) and +69.5 ps (FF), shift-mode hold +18.1 ps (SS) and
++2.6 ps (FF). It swapped 34 cells for functional setup (+81.8 ps at FF), put 113 delay
+cells in front of shift-mode hold endpoints in one pass (the second pass found none),
+ending its estimate at +16.5 ps (SS) and +8.0 ps (FF) of shift-mode hold, and routed the
+308 touched nets with 0 violations. The routed and extracted result, in ps::
+
+    functional  SS  setup    0.0 (latch ends), hold +14.1
+                FF  setup  +81.2,              hold  +8.1
+    shift       SS  setup +1858.5,             hold +14.1
+                FF  setup +2106.7,             hold  +0.4
+
+The route took 7.6 ps of the estimate's 8.0 ps at FF (1.8 ps in the second round of the
+run of a095b80). The worst shift-mode hold path at FF runs from the report FIFO's
+``write_gray[0]`` through one inverter into the first stage of its synchronizer, both on
+``scan_clk`` in shift mode.
+
+The top's sign-off (``signoff-top``, ``signoff run signoff/fte_top.toml --record``):
+SIGNOFF PASS ``fte_top``, 28 passed (lock, frozen, antenna, rebuilt, faults and record not
+applicable). Its figures, in ps unless stated::
+
+    setup, func         0.0 SS (u_stream0/scan_out[0] to scan_lockup_0_1/D, a latch end),
+                        +0.25 TT, +81.2 FF
+    hold, func          +14.1 SS, +13.3 TT, +8.1 FF
+    setup, shift        +1,858.5 SS
+    hold, shift         +14.1 SS, +7.8 TT, +0.4 FF (report FIFO write_gray[0] into its
+                        synchronizer's first stage)
+    slew                0 pins over; worst 0.263 ns SS, 0.247 TT, 0.252 FF (limit 0.32)
+    clock pin slew      36.3 ps at TT (limit 60)
+    port register skew  12.0 ps fabric_clk, 40.5 ps scan_clk, at SS
+    IR drop             1.79% VDD, 1.72% VSS, 0.18% VDD_PLL
+    power (workload)    372.8 mW at TT
+    DRC, LVS            0 markers (258 rules), pass
+    cells               33,899 synthesized, 31,391 placed (buffers and ties aside)
+
+``--record`` changed the top's rows of runs/signoff.csv: cell area 5,792.33 to 5,679.67
+um2, hold slack 6.321 to 0.409 ps, power 372.708 to 372.76 mW, synthesized cells 34,205 to
+33,899, timed endpoints 27,237 to 27,245, excepted endpoints 944 to 940, wire length
+396,628 to 377,999 um; the partition's rows did not change.
+
+The checks on the final netlists: flat timing at both levels, setup 0.0 ps at SS (25 lock-up
+latch ends at zero slack, none failing) and hold +1.4 ps at FF, every loaded driver
+annotated; SLVT 5.4% of the partition, 7.3% of the top and 5.5% of the design; readout
+latency 7 cycles in every partition; scan shift through all 4 partition and 16 top
+chains (23 passed); four-state, 17 of 17 from unknown, random and inverted random states;
+PLL keep-out and supply, 7 checks passed (2.55 mV, 0.36%).
 
 The partition's sign-off (``signoff-stream``, JOBS=3): SIGNOFF PASS ``fte_stream``, 27
 passed; ``--record`` left runs/signoff.csv as committed, so its figures equal those of the
@@ -139,16 +202,14 @@ CI pre-checks (a clean clone, ``.ci/run`` with an empty home, ``JOBS=3``): 1bf9a
 Not done
 --------
 
-- The run was stopped at the end of the session, in the top's second ECO round. With
-  ``STEP_RESUME=1`` the next ``make signoff`` of the same inputs starts at that round: the
-  first round and the partition's sign-off are stamped.
-- ``signoff run`` of the top, the project's checks on the final netlists (flat timing,
-  scan shift, four-state, figures, PLL) and ``make handoff`` have not run on this RTL,
-  so it has no sign-off; the databases of 40a9845 stay the last signed-off ones.
+- The top's shift-mode hold at FF passes by 0.4 ps: the second round's route took 7.6 of
+  its 8.0 ps margin. No run has tried a larger margin.
+- ``signoff run --release`` has not been run on these databases.
 - The count is exact only while the core clock is faster than the fabric clock: with a
-  slower core clock, or one that stops at the reset, a packet executed in the core's
-  last cycle before the reset can be counted, since its read is confirmed at the next
-  core edge. No bench case runs a slow core clock with packets in flight at a reset.
+  slower running core clock, a packet executed in the core's last cycle before the reset
+  can be counted, since its read is confirmed at the next core edge. No bench case runs a
+  slow core clock with packets in flight at a reset, nor a reset that stops the core
+  clock just after a read (the interface counts that packet as lost).
 - The sweep of a packet executed before the reset passes also on the variant that counts
   at the first fabric edge in the reset (above).
 - The top's mutant run leaves mutants 4, 14, 98 and 99 alive, as in the sign-off run of

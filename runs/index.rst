@@ -268,12 +268,12 @@ are in picoseconds. A dash means the stage did not produce the figure.
      - 0
      - 28,465 / 274,005
      - :doc:`2026-12-25-signoff-a095b80`
-   * - 2026-12-26 lost-packet mend (823b312): make signoff resumed on the partition of 40a9845; the top's new base layout routed clean, stopped in the top's ECO before sign-off; SIGNOFF PASS fte_stream
+   * - 2026-12-26 lost-packet mend (823b312): make signoff resumed on the partition of 40a9845; the top's new base layout routed clean; stopped in the top's second ECO round and resumed there; SIGNOFF PASS at both levels; flat timing, scan, four-state and PLL checks pass
      - both
-     - top ECO round (stopped)
-     - -168.3 (top base, latch ends)
-     - -350.3
-     - +6.8 FF (top base)
+     - sign-off
+     - +28.3 / 0.0
+     - 0
+     - +1.4 FF (partition), +0.4 FF shift (top)
      - 0
      - 0
      - 28,465 / 274,005

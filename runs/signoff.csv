@@ -19,16 +19,16 @@ fte_top,bench_offset_cycles,1.008
 fte_top,bench_one_slot_cycles,385
 fte_top,bench_report_cycles,5301
 fte_top,bench_search_cycles,772
-fte_top,cell_area_um2,5792.33
+fte_top,cell_area_um2,5679.67
 fte_top,core_area_um2,269448
 fte_top,die_area_um2,274005
-fte_top,excepted_endpoints,944
+fte_top,excepted_endpoints,940
 fte_top,exceptions,20
-fte_top,hold_slack_ns,0.006321
+fte_top,hold_slack_ns,0.000409
 fte_top,max_delays_ns,2.8889
 fte_top,period_ns,2
-fte_top,power_mw,372.708
+fte_top,power_mw,372.76
 fte_top,setup_slack_ns,0
-fte_top,synth_cells,34205
-fte_top,timed_endpoints,27237
-fte_top,wire_length_um,396628
+fte_top,synth_cells,33899
+fte_top,timed_endpoints,27245
+fte_top,wire_length_um,377999

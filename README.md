@@ -15,11 +15,11 @@ The picture shows the routed top: eight partitions (purple) with their SRAMs dra
 (`fakeram_256x128` green, `fakeram_256x64` orange), the PLL (red) at the west end of the
 band inside its 10 um keep-out ring (yellow), and the band logic (blue). `make picture`
 draws it with `doc/figures/layout_picture.py` from the routed top and partition databases
-of variant `base-eco` (here those of the `make signoff` run of the reset fault RTL resumed at
-a095b80, runs/2026-12-25-signoff-a095b80.rst).
+of variant `base-eco` (here those of the `make signoff` run of the lost-packet mend,
+runs/2026-12-26-lost-packets.rst).
 
-**Current state: the RTL of commit 823b312 and later mends the lost-packet count, and its
-layout is not yet signed off.** Since the reset mend of 1fd0761 the core could read a core
+**Current state: the RTL of commit 823b312 and later, which mends the lost-packet count,
+is signed off at both levels.** Since the reset mend of 1fd0761 the core could read a core
 packet at its first edge in reset and discard it, and in some phases of the core clock
 against the fabric clock that packet was left out of the lost-packet count. The command
 FIFO now passes a read to the fabric only at the next core edge and only if that edge does
@@ -28,17 +28,13 @@ not see the core in reset, and the fabric takes the count at its second edge in 
 against the write and of samples streaming through core resets), the top's mutants, the
 four-state and reset timing checks and their self-tests pass on it, and the CI pre-check
 of 8e309e4 passed all 17 steps. Its `make signoff` (resumed with `STEP_RESUME=1` on the
-partition's databases of 40a9845, whose inputs are unchanged) built the top's new base
-layout (routed with 0 violations), ran the top's first ECO round (routed shift-mode hold
-+2.6 ps at FF) and the partition's sign-off (SIGNOFF PASS, 27 passed), and was stopped in
-the top's second ECO round; the top's `signoff run`, the project's checks on the final
-netlists and `make handoff` have not run on this RTL. **The last signed-off databases** are those of
-the reset fault RTL (commit 40a9845: SIGNOFF PASS for `fte_stream`, 27 passed, and for
-`fte_top`, 28 passed, runs/2026-12-25-signoff-a095b80.rst), whose RTL has the lost-packet
-fault; the targets table and the picture are of that run. On this machine a whole `make
-signoff` takes about ten hours; with `STEP_RESUME=1` a run goes on from the last step that
-passed with the same inputs, and the layout steps keep their stamps through changes to the
-tests and the sign-off configuration alone.
+partition's databases of 40a9845, whose inputs are unchanged, and once more at the top's
+second ECO round after a stop) gave SIGNOFF PASS for `fte_stream` (27 passed) and for
+`fte_top` (28 passed), and its flat timing, figure, scan shift, four-state and PLL checks
+and `make handoff` passed. The top's shift-mode hold at FF passes by 0.4 ps. On this
+machine a whole `make signoff` takes about ten hours; with `STEP_RESUME=1` a run goes on
+from the last step that passed with the same inputs, and the layout steps keep their
+stamps through changes to the tests and the sign-off configuration alone.
 
 **Release 1.0** is the last released design (`signoff run --release` has not been run on
 the current one): a clean-checkout `make signoff` run of
@@ -56,13 +52,11 @@ from a report, a review finding or a failing test, and CI runs coverage at both 
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` run of the reset fault RTL, the last
-signed-off design, whose top RTL is that before the lost-packet mend of 823b312
-(runs/2026-12-25-signoff-a095b80.rst): the partition's from its `signoff-stream` step,
-the top's from its `signoff-top` step (run again at 40a9845 on the same databases), and
-the design figures from its `signoff-flat-timing`, `signoff-figures`, `signoff-scan-sim`,
-`signoff-pll` and `signoff-fourstate` steps. The partition's figures in runs/signoff.csv
-came out equal to those of release 1.0.
+Every figure below comes from the `make signoff` run of the lost-packet mend
+(runs/2026-12-26-lost-packets.rst): the partition's from its `signoff-stream` step, the
+top's from its `signoff-top` step, and the design figures from its `signoff-flat-timing`,
+`signoff-figures`, `signoff-scan-sim`, `signoff-pll` and `signoff-fourstate` steps. The
+partition's figures in runs/signoff.csv came out equal to those of release 1.0.
 Figures are at the slow corner (SS) unless stated. Figures that rest on the SRAMs' typical-only views or on the PLL abstract are
 estimates.
 
@@ -78,18 +72,18 @@ estimates.
 | Partition slew | Liberty and SDC limits | 0 pins over (worst 0.314 ns against 0.32) | `signoff-stream` |
 | Partition DRC, LVS, power | clean | 0, pass, 44.1 mW | `signoff-stream` |
 | Top outline | at most 274,100 um2 | 609.876 x 449.28 um, 274,005 um2, 87.2% with the macros | `signoff-top` |
-| Top setup slack, func | 0 or better | 0.0 SS and TT (lock-up latch ends, which borrow time), +64.8 FF | `signoff-top` |
-| Top hold slack, func | 0 or better | +24.4 SS, +20.4 TT, +9.5 FF | `signoff-top` |
-| Top slack, shift | 0 or better | setup +1,858 ps SS; hold +24.4 SS, +18.8 TT, +6.3 FF | `signoff-top` |
-| Top slew | Liberty and SDC limits | 0 pins over (worst 0.280 ns SS against 0.32; 0.252 TT, 0.248 FF) | `signoff-top` |
-| Top clock pin slew | 60 ps at TT | 25.1 ps | `signoff-top` |
-| Top port register skew | 100 ps (`fabric_clk`), 250 ps (`scan_clk`) | 14.5 ps and 69.5 ps at SS | `signoff-top` |
+| Top setup slack, func | 0 or better | 0.0 SS and +0.25 TT (lock-up latch ends, which borrow time), +81.2 FF | `signoff-top` |
+| Top hold slack, func | 0 or better | +14.1 SS, +13.3 TT, +8.1 FF | `signoff-top` |
+| Top slack, shift | 0 or better | setup +1,858 ps SS; hold +14.1 SS, +7.8 TT, +0.4 FF | `signoff-top` |
+| Top slew | Liberty and SDC limits | 0 pins over (worst 0.263 ns SS against 0.32; 0.247 TT, 0.252 FF) | `signoff-top` |
+| Top clock pin slew | 60 ps at TT | 36.3 ps | `signoff-top` |
+| Top port register skew | 100 ps (`fabric_clk`), 250 ps (`scan_clk`) | 12.0 ps and 40.5 ps at SS | `signoff-top` |
 | Top IR drop | at most 2% | 1.79% VDD, 1.72% VSS, with each partition at its own run's 44.1 mW | `signoff-top` |
 | Top DRC, LVS | clean | 0, pass | `signoff-top` |
-| Top power, workload | none stated | 372.7 mW (each partition at its own run's 44.1 mW) | `signoff-top` |
+| Top power, workload | none stated | 372.8 mW (each partition at its own run's 44.1 mW) | `signoff-top` |
 | PLL keep-out and supply | ring clear, drop within 2% | pass: 0 cells in the ring, 0 foreign nets across it, supply 2.55 mV (0.36%) | `signoff-pll` |
-| Flat timing, both levels | 0 or better | setup 0.0 ps SS (24 lock-up latch ends at 0.0, borrowing), hold +1.4 ps FF, every loaded driver annotated | `signoff-flat-timing` |
-| SLVT share | at most 28% | 5.4% partition, 6.3% top, 5.4% design | `signoff-figures` |
+| Flat timing, both levels | 0 or better | setup 0.0 ps SS (25 lock-up latch ends at 0.0, borrowing), hold +1.4 ps FF, every loaded driver annotated | `signoff-flat-timing` |
+| SLVT share | at most 28% | 5.4% partition, 7.3% top, 5.5% design | `signoff-figures` |
 | Readout latency | at most 8 cycles | 7 cycles in every partition | `signoff-figures` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at the partition; pass at the top | sign-off `coverage`, both levels |
 | Mutants | 26 of 30, 14 of 20 in control | 93% and 90% at the partition; pass at the top | sign-off `mutants`, both levels |
@@ -103,7 +97,11 @@ estimates.
   it 6 of 40 such packets were not counted in the bench's sweep, and none on 823b312. A
   sweep of a packet executed before the reset (not counted) and a stream of samples
   through core resets pass on 823b312; the second was written for a mutant that the top's
-  new mutant draw left alive, and it catches it.
+  new mutant draw left alive, and it catches it. The new layout signs off at both levels
+  (runs/2026-12-26-lost-packets.rst): the top's two ECO rounds added 620 and 113 delay
+  cells for shift-mode hold, which ends at +0.4 ps at FF after the second round's route.
+  signoff/pending is empty. No earlier ECO script or metal patch became unused: every ECO
+  script in the tree runs in `make signoff`.
 - The top signs off on the reset fault RTL (runs/2026-12-25-signoff-a095b80.rst): the
   two-round ECO took the shift-mode hold at FF from -9.0 ps to +6.3 ps, and the port buffers
   took `u_pll/ref_in` and the scan clock trunk's first buffer within their slew limits; the
@@ -133,12 +131,10 @@ estimates.
 
 ## Open items
 
-- The RTL of 823b312 has no sign-off: its `make signoff` built the top's new base layout,
-  ran the top's first ECO round and the partition's sign-off, and was stopped in the top's
-  second ECO round (runs/2026-12-26-lost-packets.rst). That round, the top's `signoff run`,
-  the checks on the final netlists and `make handoff` remain, with `STEP_RESUME=1` from
-  the steps that passed. signoff/pending is empty because
-  no sign-off has run on this RTL, not because it passed.
+- The signed-off databases come from a `make signoff` run resumed with `STEP_RESUME=1`
+  twice: the partition's databases are those of the run of 40a9845, whose inputs are
+  unchanged, with their stamps rewritten by hand for the new hash. No clean-checkout
+  `make signoff` has run on 823b312 or later.
 - The lost-packet count is exact only while the core clock is faster than the fabric clock,
   as at the specified frequencies: with a slower running core clock, a packet that the core
   executed in its last cycle before the reset can be counted too, since its read is
@@ -150,15 +146,16 @@ estimates.
   (`magnitude`) and 99 (`correlator`) alive, as in its sign-off run of 40a9845; no better
   test has been written for them.
 - `signoff run --release` has not been run on the reset fault RTL or later; release 1.0
-  stays the last release. `make handoff` built all 46 views of the databases of 40a9845
-  (run record of a095b80).
-- The top's ECO rounds each lose some of their hold margin in their own route (3.3 ps in
-  the first round and 1.8 ps in the second in runs/2026-12-25-signoff-a095b80.rst); the
-  second round's 8 ps margin covered it there, and no run has measured it on another
-  placement.
-- Margins that passed by little: partition hold +1.4 ps at FF (the incremental route after
-  the second ECO round took 10.6 ps of the 12 ps margin), and top shift-mode hold +6.3 ps
-  at FF (runs/2026-12-25-signoff-a095b80.rst).
+  stays the last release.
+- The top's ECO rounds each lose some of their shift-mode hold margin at FF in their own
+  route: 5.4 ps in the first round and 7.6 ps of the second round's 8.0 ps margin on the
+  layout of the lost-packet mend (runs/2026-12-26-lost-packets.rst), against 3.3 and
+  1.8 ps on that of the reset fault RTL (runs/2026-12-25-signoff-a095b80.rst). No run has
+  tried a larger margin.
+- Margins that passed by little: top shift-mode hold +0.4 ps at FF (report FIFO
+  `write_gray[0]` into its synchronizer's first stage), and partition hold +1.4 ps at FF
+  (the incremental route after the partition's second ECO round took 10.6 ps of the 12 ps
+  margin).
 - Top ECO: a margin for paths between the core and fabric trees fixed shift-mode hold on
   the working build but cost functional setup, because the guard list cannot see the ECO's
   own cells (runs 9 and 10, runs/2026-12-23-eco-drift.rst); the flow keeps the rule of
